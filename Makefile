@@ -6,7 +6,7 @@ THREADS ?= 8
 RTL := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
 .PHONY: test ci lint model-test cases model bench engine-test frontend-test backend-test \
-        function early layout-check ir power-sources signoff clean
+        function early layout-check layout-final ir power-sources signoff handoff clean
 
 # Continuous integration
 test: ci
@@ -41,7 +41,7 @@ backend-test:
 	tests/backend/run.sh
 
 function:
-	$(SIGNOFF) run signoff/xdc.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff-function
+	$(SIGNOFF) run signoff/xdc.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff-function
 
 # Constraints and taps of the placed design
 early: place
@@ -59,6 +59,34 @@ ir: place
 power-sources: floorplan
 	SOURCES_ODB=build/flow/floorplan.odb SOURCES_FILE=signoff/xdc.sources.toml \
 	  openroad -no_init -exit flow/power_sources.tcl
+
+# Whole sign-off: the flow to GDS, the sign-off command and the project's own checks of the
+# final layout. Every check runs, and the target fails at the end if any of them failed.
+SIGNOFF_CHECKS := layout-final reset-four-state scan-shift cell-shares power-ratios idle-sram-enable ir-map
+
+layout-final: final
+	openroad -python -no_splash -exit scripts/check_layout.py build/flow/floorplan.odb build/flow/final.odb
+
+signoff: final
+	@failed=""; \
+	$(SIGNOFF) run signoff/xdc.toml -j $(THREADS) || failed="$$failed signoff"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed"
+
+# Hand-off views of the final layout (build/handoff): GDS, LEF, Liberty at each corner,
+# netlist, SPEF and SDC. Each corner is written in a session of its own.
+HANDOFF_DIR ?= build/handoff
+handoff: final
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow typical fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=build/flow/final.odb \
+	    HANDOFF_SPEF=build/flow/results/asap7/xdc/base/6_final.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    openroad -no_init -no_splash -threads 4 -exit flow/handoff.tcl || exit 1; \
+	done
+	cp build/flow/final.gds $(HANDOFF_DIR)/xdc.gds
 
 NUM_CORES := $(THREADS)
 include flow/flow.mk

@@ -58,6 +58,12 @@ set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 500 $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
 
+# scan_en and test_mode change only while clk is stopped, so their setup paths into clk
+# registers and clock gates are not real. Once the tree is built they count from the mean
+# arrival, which is later than the clock at the gates near the root, and would take over
+# setup repair. Their hold checks stay. The sign-off modes hold both ports by case analysis.
+set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks clk]
+
 # Every port against the shift clock as well
 set all_data_inputs [concat $ingress_inputs $egress_inputs $control_inputs]
 set all_data_outputs [concat $ingress_outputs $egress_outputs $control_outputs]

@@ -41,6 +41,9 @@ include $(PHYSICAL_MK)
 export POST_FLOORPLAN_TCL = $(XDC_ROOT)/flow/scan.tcl
 export POST_GLOBAL_PLACE_TCL = $(XDC_ROOT)/flow/scan.tcl
 
+# Buffers from placement repair join the supply nets before the placed database is written
+export POST_DETAIL_PLACE_TCL = $(XDC_ROOT)/flow/connect.tcl
+
 # Clock tree. The SDC is read again once the tree is built, so port budgets follow its latency.
 export PRE_CTS_TCL = $(XDC_ROOT)/flow/cts.tcl
 export POST_CTS_TCL = $(XDC_ROOT)/flow/cts.tcl

@@ -199,11 +199,6 @@ if {![info exists ::sram_clock_nets]} {
   source $::env(XDC_FLOW_SDC)
   set_propagated_clock [all_clocks]
 
-  # scan_en and test_mode change only while clk is stopped, so their setup paths into
-  # clk registers and clock gates are false. They count from the mean arrival, about
-  # 800 ps after the gates near the root see clk, and would swamp setup repair. Hold
-  # checks stay.
-  set_false_path -setup -from [get_ports {scan_en test_mode}] -to [get_clocks clk]
   estimate_parasitics -placement
 
   set stage cts_built
@@ -211,6 +206,7 @@ if {![info exists ::sram_clock_nets]} {
 
   repair_timing_helper
   detailed_placement
+  source [file join [file dirname [info script]] connect.tcl]
   check_placement -verbose
   estimate_parasitics -placement
 

@@ -41,17 +41,17 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.odb flow/scan.tcl $(wildcard flow/p
 	$(call check_names,$(ORFS_LOGS)/2_*.log)
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@
 
-$(FLOW_DIR)/place.odb: $(FLOW_DIR)/floorplan.odb flow/scan.tcl
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/floorplan.odb flow/scan.tcl flow/connect.tcl
 	$(ORFS) do-place
 	$(call check_names,$(ORFS_LOGS)/3_*.log)
 	cp $(ORFS_RESULTS)/3_place.odb $@
 
-$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb flow/cts.mk flow/cts.tcl flow/stage_report.tcl
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb flow/cts.mk flow/cts.tcl flow/connect.tcl flow/stage_report.tcl
 	$(ORFS) do-cts
 	$(call check_names,$(ORFS_LOGS)/4_*.log)
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 
-$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb flow/route.mk flow/groute.tcl flow/stage_report.tcl
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb flow/route.mk flow/groute.tcl flow/connect.tcl flow/stage_report.tcl
 	$(ORFS) do-grt
 	$(call check_names,$(ORFS_LOGS)/5_1_*.log)
 	cp $(ORFS_RESULTS)/5_1_grt.odb $@

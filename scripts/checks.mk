@@ -15,7 +15,7 @@ CELL_MODELS = build/checks/cells.v
 $(CHECK_DIR)/netlist.v:
 	$(PYTHON) scripts/scan_shift.py netlist $(CHECK_ODB) $@
 
-$(CELL_MODELS): scripts/scan_shift.py
+$(CELL_MODELS): scripts/scan_shift.py scripts/liberty_models.py
 	$(PYTHON) scripts/scan_shift.py models $@
 
 # Checks

@@ -27,7 +27,7 @@ $(POWER_DIR)/database: power-force
 $(POWER_DIR)/netlist.v: $(POWER_DIR)/database scripts/power_netlist.tcl
 	POWER_NETLIST=$@ $(POWER_OPENROAD) scripts/power_netlist.tcl
 
-$(POWER_DIR)/cells.v: $(POWER_DIR)/netlist.v scripts/power_cells.py
+$(POWER_DIR)/cells.v: $(POWER_DIR)/netlist.v scripts/power_cells.py scripts/liberty_models.py
 	$(PYTHON) scripts/power_cells.py $< $@ --external $(POWER_SRAMS) --liberty $(POWER_LIBERTY)
 
 $(POWER_DIR)/obj/xdc_power: $(POWER_DIR)/netlist.v $(POWER_DIR)/cells.v $(POWER_BENCH) scripts/power_sim.py

@@ -3,7 +3,6 @@
 
 import argparse
 import glob
-import gzip
 import os
 import random
 import re
@@ -11,6 +10,8 @@ import shutil
 import subprocess
 import sys
 import time
+
+from liberty_models import LibertyError, UnsupportedCell, cell_model, read_liberty
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -58,174 +59,7 @@ write_verilog -remove_cells $physical {{{os.path.abspath(netlist)}.part}}
     print(f"netlist {netlist} written from {database}")
 
 
-# Liberty functions to Verilog
-
-def liberty_lines(path):
-    opener = gzip.open if path.endswith(".gz") else open
-    with opener(path, "rt") as text:
-        yield from text
-
-
-def read_liberty(paths):
-    cells = {}
-    group_start = re.compile(r"^\s*(\w+)\s*\(\s*\"?([^\"\)]*)\"?.*\)\s*\{")
-    attribute = re.compile(r"^\s*(\w+)\s*:\s*\"?([^\";]*)\"?\s*;")
-    for path in paths:
-        stack = []
-        for line in liberty_lines(path):
-            opened = group_start.match(line)
-            if opened:
-                kind, name = opened.group(1), opened.group(2).strip()
-                stack.append((kind, name))
-                if kind == "cell":
-                    cell = cells.setdefault(name, {"pins": {}, "order": [], "state": []})
-                elif kind == "pin" and len(stack) == 3:
-                    cell["pins"].setdefault(name, {})
-                    if name not in cell["order"]:
-                        cell["order"].append(name)
-                elif kind in ("ff", "latch") and len(stack) == 3:
-                    variables = [part.strip() for part in name.split(",")]
-                    cell["state"].append({"kind": kind, "variables": variables})
-                elif kind == "statetable" and len(stack) == 3:
-                    cell["statetable"] = True
-            else:
-                found = attribute.match(line)
-                if found and stack:
-                    key, value = found.group(1), found.group(2).strip()
-                    if stack[-1][0] == "cell" and len(stack) == 2:
-                        cell[key] = value
-                    elif stack[-1][0] == "pin" and len(stack) == 3:
-                        cell["pins"][stack[-1][1]][key] = value
-                    elif stack[-1][0] in ("ff", "latch") and len(stack) == 3:
-                        cell["state"][-1][key] = value
-            for _ in range(line.count("}")):
-                if stack:
-                    stack.pop()
-    return cells
-
-
-def translate(expression):
-    """Liberty Boolean expression to a fully bracketed Verilog one."""
-    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!'*&+|^()]|\S", expression)
-    position = 0
-
-    def peek():
-        return tokens[position] if position < len(tokens) else None
-
-    def take():
-        nonlocal position
-        position += 1
-        return tokens[position - 1]
-
-    def primary():
-        token = take()
-        if token == "(":
-            inner = disjunction()
-            if take() != ")":
-                raise CheckError(f"unbalanced expression {expression}")
-            result = f"({inner})"
-        elif token in ("0", "1"):
-            result = f"1'b{token}"
-        elif token is not None and re.match(r"[A-Za-z_]", token):
-            result = token
-        else:
-            raise CheckError(f"cannot read expression {expression}")
-        while peek() == "'":
-            take()
-            result = f"(~{result})"
-        return result
-
-    def unary():
-        if peek() == "!":
-            take()
-            return f"(~{unary()})"
-        return primary()
-
-    def exclusive():
-        result = unary()
-        while peek() == "^":
-            take()
-            result = f"({result} ^ {unary()})"
-        return result
-
-    def conjunction():
-        result = exclusive()
-        while peek() in ("*", "&") or (peek() is not None and (peek() in ("(", "!", "0", "1")
-                                                              or re.match(r"[A-Za-z_]", peek()))):
-            if peek() in ("*", "&"):
-                take()
-            result = f"({result} & {exclusive()})"
-        return result
-
-    def disjunction():
-        result = conjunction()
-        while peek() in ("+", "|"):
-            take()
-            result = f"({result} | {conjunction()})"
-        return result
-
-    verilog = disjunction()
-    if position != len(tokens):
-        raise CheckError(f"cannot read expression {expression}")
-    return verilog
-
-
-def cell_model(name, cell):
-    """One Verilog module, or None for a cell that it cannot model (flops with set or reset, other state tables)."""
-    pins = [pin for pin in cell["order"] if cell["pins"][pin].get("direction") in ("input", "output")]
-    if not pins:
-        return None
-    lines = [f"module {name} ({', '.join(pins)});"]
-    for pin in pins:
-        lines.append(f"  {cell['pins'][pin]['direction']} {pin};")
-
-    # Flops and latches hold X on a clock or enable that is X, unless the new value equals the old
-    if cell.get("clock_gating_integrated_cell", "").startswith("latch_posedge_precontrol"):
-        clock = [pin for pin in pins if cell["pins"][pin].get("clock_gate_clock_pin") == "true"]
-        enables = [pin for pin in pins if cell["pins"][pin].get("clock_gate_enable_pin") == "true"
-                   or cell["pins"][pin].get("clock_gate_test_pin") == "true"]
-        if len(clock) != 1 or not enables:
-            return None
-        lines += ["  reg IQ;",
-                  f"  wire open = ~{clock[0]};",
-                  f"  wire data = {' | '.join(enables)};",
-                  "  always @(open or data)",
-                  "    if (open === 1'b1) IQ <= data;",
-                  "    else if (open !== 1'b0 && IQ !== data) IQ <= 1'bx;"]
-    elif cell.get("statetable"):
-        return None
-    for state in cell["state"]:
-        if "clear" in state or "preset" in state:
-            return None
-        variable, complement = state["variables"]
-        lines += [f"  reg {variable};", f"  wire {complement} = ~{variable};"]
-        if state["kind"] == "ff":
-            lines += [f"  wire clock = {translate(state['clocked_on'])};",
-                      f"  wire next_value = {translate(state['next_state'])};",
-                      "  reg clock_last;",
-                      "  always @(clock) begin",
-                      f"    if (clock_last === 1'b0 && clock === 1'b1) {variable} <= next_value;",
-                      "    else if (clock_last !== 1'b1 && clock !== 1'b0 && "
-                      f"{variable} !== next_value) {variable} <= 1'bx;",
-                      "    clock_last = clock;",
-                      "  end"]
-        else:
-            lines += [f"  wire open = {translate(state['enable'])};",
-                      f"  wire data = {translate(state['data_in'])};",
-                      "  always @(open or data)",
-                      f"    if (open === 1'b1) {variable} <= data;",
-                      f"    else if (open !== 1'b0 && {variable} !== data) {variable} <= 1'bx;"]
-    for pin in pins:
-        attributes = cell["pins"][pin]
-        if attributes["direction"] != "output":
-            continue
-        function = attributes.get("function") or attributes.get("state_function")
-        if function is None:
-            return None
-        lines.append(f"  assign {pin} = {translate(function)};")
-    lines.append("endmodule")
-    return "\n".join(lines) + "\n"
-
+# Cell models
 
 def write_models(path):
     paths = sorted(set(file for pattern in LIBERTY_FILES
@@ -239,10 +73,11 @@ def write_models(path):
         models.write("// Cell models generated by scripts/scan_shift.py from the ASAP7 Liberty files\n")
         models.write("`timescale 1ns / 1ps\n")
         for name in sorted(cells):
-            model = cell_model(name, cells[name])
-            if model:
-                models.write(model)
-                written += 1
+            try:
+                models.write(cell_model(name, cells[name], four_state=True))
+            except UnsupportedCell:
+                continue
+            written += 1
     os.replace(path + ".part", path)
     print(f"{written} cell models of {len(cells)} Liberty cells written to {path}")
 
@@ -507,7 +342,7 @@ def main():
             passed = True
         else:
             passed = run(arguments)
-    except (CheckError, OSError, subprocess.SubprocessError) as error:
+    except (CheckError, LibertyError, OSError, subprocess.SubprocessError) as error:
         print(f"SCAN SHIFT ERROR: {error}")
         return 1
     if arguments.command == "run":

@@ -24,6 +24,9 @@ module xdc_tb;
   localparam int REG_PORT_BASE = 0;
   localparam int REG_FRAGMENTS = 1;
   localparam int REG_LINES = 6;
+  localparam int REG_CTX_ACCESSES = 8;
+  localparam int REG_KEY_ACCESSES = 9;
+  localparam int REG_OFIFO_ACCESSES = 11;
 
   // Pins
   logic         clk;
@@ -161,6 +164,7 @@ module xdc_tb;
   int           first_data_cycle;
   int           last_out_cycle;
   logic [63:0]  last_counter [16];
+  int           beats_since_reset;
   logic [31:0]  random_state;
   string        test_name;
 
@@ -409,12 +413,17 @@ module xdc_tb;
       end
       reset_low_run = 0;
     end
-    if (reset_low_run == 1) begin
-      for (int i = 0; i < 16; i++) begin
-        last_counter[i] = '0;
-      end
-    end
   endtask
+
+  // Each fragment or command takes at least one beat and makes at most one key access and at most a
+  // read and a write of its context and its tail. Each line takes at least one beat of its own, and
+  // the output FIFO writes and reads it at most once.
+  function automatic logic [63:0] access_limit(int address);
+    if (address == REG_KEY_ACCESSES) begin
+      return 64'(beats_since_reset);
+    end
+    return 64'(2 * beats_since_reset);
+  endfunction
 
   // Egress scoreboard
   function automatic string line_text(logic [5:0] bytes, logic [15:0] port, logic sdu_end, logic error, logic [255:0] data);
@@ -483,6 +492,15 @@ module xdc_tb;
         fail($sformatf("register %h fell from %0d to %0d", command[15:0], last_counter[command[3:0]], value));
       end
       last_counter[command[3:0]] = value;
+    end
+
+    // SRAM statistics stay within the traffic since reset
+    if (unpredicted && command[63:56] == 8'(OP_READ_REGISTER) && command[15:0] >= 16'(REG_CTX_ACCESSES)
+        && command[15:0] <= 16'(REG_OFIFO_ACCESSES)) begin
+      if (value > access_limit(int'(command[15:0]))) begin
+        fail($sformatf("register %h is %0d, above %0d for %0d beats since reset", command[15:0], value,
+                       access_limit(int'(command[15:0])), beats_since_reset));
+      end
     end
   endtask
 
@@ -556,6 +574,7 @@ module xdc_tb;
     bit progress;
     progress = 1'b0;
     if (in_valid && seen_in_ready === 1'b1) begin
+      beats_since_reset++;
       beat_cycle[send_index] = cycle_count;
       if (first_data_cycle < 0 && beat_port(send_index) != CONFIG_PORT) begin
         first_data_cycle = cycle_count;
@@ -571,6 +590,15 @@ module xdc_tb;
       last_out_cycle = cycle_count;
       line_index++;
       progress = 1'b1;
+    end
+
+    // Clear at the third reset edge, where the design's counters clear. A response taken in the first
+    // two reset cycles still carries the old counts.
+    if (reset_low_run >= 3) begin
+      beats_since_reset = 0;
+      for (int i = 0; i < 16; i++) begin
+        last_counter[i] = '0;
+      end
     end
 
     if (progress) begin
@@ -989,6 +1017,7 @@ module xdc_tb;
     for (int i = 0; i < 16; i++) begin
       last_counter[i] = '0;
     end
+    beats_since_reset = 0;
     for (int i = 0; i < STIM_DEPTH; i++) begin
       beat_cycle[i] = -1;
     end

@@ -1,0 +1,2 @@
+# Supply pins of the cells that a repair step has just added
+global_connect
