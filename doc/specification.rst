@@ -82,6 +82,29 @@ clocks the ingress register and its skid entry. The block gate produces the bloc
 the engine gates, the register-group gates and the SRAM clock pins. Power and clock gating describes
 the enables.
 
+Clock tree
+----------
+
+The tree is built by the flow's tree builder from ``BUFx12_ASAP7_75t_L`` buffers, with clock wires
+estimated at M5's resistance rather than the platform's 51 ohm/um. It reaches the flops through
+three gate levels (block gate, engine gate, register-group gate), and the builder balances each
+gate's subtree against the registers beside it with chains of delay buffers.
+
+The SRAM clock pins are taken off the tree before it is built, because the builder would give the
+SRAMs a macro tree of their own that clocks them well ahead of their flops. Afterwards each SRAM is
+fed from the tree net that, with one buffer every 40 um to the pin (about 35 ps a stage at the slow
+corner), comes nearest the mean arrival at the registers. Every clock driver whose loads see more
+than 50 ps of slew at the slow corner then gets the next larger cell of its kind, because sign-off
+allows 60 ps at the clock pins at the typical corner.
+
+Once the tree is built the SDC is read again, so that the port budgets count from the mean
+arrival, and setup and hold are repaired at the slow and fast corners with 10 ps of hold margin. In
+run 9 the mean arrival at the registers is 807 ps at the slow corner and 501 ps at the fast
+corner. The long tree makes the 5% derate expensive: two registers whose branches part near the
+root see up to 80 ps of pessimism, and hold repair added about 14,100 buffers, mostly on scan
+paths between such registers.
+The port registers are not yet held within 30 ps of the mean (runs 9 to 11).
+
 Modes
 -----
 

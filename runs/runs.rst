@@ -98,3 +98,23 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - n/a
      - 13,395
      - workload power and a reset fault in the dispatcher (r08-workload-power.rst)
+   * - 10
+     - f2d51c0 with a balance step in cts.tcl
+     - clock tree
+     - +1.0
+     - 0
+     - -7.4 (SS), -24.9 (FF)
+     - n/a
+     - n/a
+     - 15,075
+     - clock balance to the unchained registers (r10-clock-balance.rst)
+   * - 11
+     - f2d51c0 with a balance step in cts.tcl
+     - clock tree
+     - +1.0
+     - 0
+     - -25.3 (SS), -23.6 (FF)
+     - n/a
+     - n/a
+     - 15,093
+     - clock balance to all registers (r10-clock-balance.rst)
