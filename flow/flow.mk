@@ -56,7 +56,7 @@ $(FLOW_DIR)/grt.odb: $(FLOW_DIR)/cts.odb flow/route.mk flow/groute.tcl flow/conn
 	$(call check_names,$(ORFS_LOGS)/5_1_*.log)
 	cp $(ORFS_RESULTS)/5_1_grt.odb $@
 
-$(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb flow/route.mk flow/notch_edge.tcl
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $@
 

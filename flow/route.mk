@@ -3,6 +3,9 @@
 # Global route
 export POST_GLOBAL_ROUTE_TCL = $(XDC_ROOT)/flow/groute.tcl
 
+# Detailed route
+export PRE_DETAIL_ROUTE_TCL = $(XDC_ROOT)/flow/notch_edge.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(XDC_ROOT)/flow/final.tcl
 export POST_FINAL_REPORT_TCL = $(XDC_ROOT)/flow/final.tcl

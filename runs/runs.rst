@@ -98,6 +98,16 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - n/a
      - 13,395
      - workload power and a reset fault in the dispatcher (r08-workload-power.rst)
+   * - 9
+     - f2d51c0
+     - detailed route, stopped (DRT-0206)
+     - +0.2 (global route)
+     - 0
+     - +11.7 (SS), +7.8 (FF)
+     - 0
+     - 30 at the notch's left-edge pins, 4 nets open
+     - 15,149
+     - first pass to detailed routing (r09-first-route.rst)
    * - 10
      - f2d51c0 with a balance step in cts.tcl
      - clock tree

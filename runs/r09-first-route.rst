@@ -1,0 +1,66 @@
+=========================================
+Run 9: the first pass to detailed routing
+=========================================
+
+Run 9 is the committed flow of f2d51c0 from synthesis through detailed routing, on 8 threads, with
+the dispatcher fix of run 8 in the RTL. Synthesis to placement took 14 minutes, the clock tree
+with its repair 19 minutes and global route 24 minutes. Detailed routing ran for 2 h 52 min and
+stopped with an error, so there is no routed database, GDS or whole sign-off run from this pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (WNS / TNS, ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+     - Cells
+     - Area um2
+   * - Clock tree built, before repair
+     - -250.6 / -3,768
+     - -145.3
+     - -98.1
+     - 94,397
+     - 14,002
+   * - After repair
+     - +2.1 / 0
+     - -44.2
+     - -61.1
+     - 108,803
+     - 15,053
+   * - Global route, after its repair
+     - +0.2 / 0
+     - +11.7
+     - +7.8
+     - 110,071
+     - 15,149
+
+Global route had no overflow (M2 36.5%, M3 34.8%, M4 22.6%, M5 8.8%, M6 12.8%). Hold repair added
+12,868 buffers after the tree and 1,236 at global route. The worst clock-pin slew at the registers
+is 58.4 ps at SS, and the mean clock arrival 807 ps at SS and 501 ps at FF (run 10 has the causes).
+The global-route database is timing-clean with estimated parasitics. No supply pin is unconnected
+at placement or global route (8,986 before ``flow/connect.tcl``).
+
+Detailed routing converged in four iterations and then stalled::
+
+    [INFO DRT-0199]   Number of violations = 31495.     iteration 0, 32 min
+    [INFO DRT-0199]   Number of violations = 4228.      iteration 1, 42 min
+    [INFO DRT-0199]   Number of violations = 2526.      iteration 2, 28 min
+    [INFO DRT-0199]   Number of violations = 95.        iteration 3, 16 min
+    [INFO DRT-0199]   Number of violations = 30.        iterations 6 to 16
+    [ERROR DRT-0206] checkConnectivity error.
+
+Every one of the last 30 violations is an M5 spacing error at a pin on the notch's left edge (the
+ingress control and header pins, ``in_port``, ``in_keep``, ``in_key_index``, ``in_valid``,
+``in_ready``, ``in_last``, ``in_lf``), 24 against the VSS net and 6 against the notch's M5
+obstruction, and four of those nets (``in_port[12]``, ``in_port[13]``, ``in_key_index[1]``,
+``in_keep[2]``) were left open. The pins are M4 bars from x = 139.128 to 139.32 um. The last VSS
+strap on M5 covers x = 139.02 to 139.14 um, over the pins' inner end, and the notch's M5
+obstruction starts at 139.32 um. No via to M5 fits in the 0.18 um between the two, and the router
+kept trying there. Peak memory was 40.9 GB.
+
+The fix is ``flow/notch_edge.tcl``, run before detailed routing. It cuts that strap and its 13
+vias along the pins, 2 um beyond them at each end (y = 160.1 to 196.2 um). The strip is still fed by
+the next M5 pair 2.7 um further in and by the M1 and M2 rails. Run 13 routes the global-route
+database of run 9 again with it. The floorplan should keep the straps clear of the pins in the
+first place, which needs a new floorplan and a full run.

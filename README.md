@@ -6,23 +6,28 @@ decrypts the payload with AES-128 counter-mode keystream from six iterative engi
 plaintext into 256-bit lines for the packet buffer. It is one flat level, `xdc`, in ASAP7 at
 1.0 GHz, with nine SRAMs.
 
-![Trial placement](runs/r05-trial-place.png)
+![Run 9 after global route](runs/r09-global-route.png)
 
-The picture is the trial placement (run 5): engines in orange, front end in blue, back end in green,
-purple and red, SRAMs dark grey, and the notch for the FEC decoder in black.
+The picture is run 9 after global route: engines in orange, front end in blue, dispatcher in light
+blue, payload queue, collector and aligner in green, coalescer in purple, output FIFO in red, SRAMs
+dark grey, and the notch for the FEC decoder in black. Clock, scan and repair buffers are light
+grey.
 
 ## Status
 
 The design is **not signed off**. The RTL, testbench, reference model and protocol models are
-complete, and the flow reaches detailed placement on the designed L floorplan with scan chains
-stitched (run 5). A first pass went through the clock tree and global route with no overflow
-(run 7); detailed routing, GDS and the whole sign-off run are the next work. Until then the checks
-that need a routed database stand in `signoff/pending`.
+complete, and the RTL is frozen (below). The flow builds the designed L floorplan with its scan
+chains, clock tree and global route with no overflow and met timing at global route (run 9).
+Detailed routing of that pass stopped on 30 violations and four open nets at the pins on the
+notch's left edge, where a power strap left no room for the pin vias, so there is no routed
+database, GDS or whole sign-off run yet. The strap is now cut before detailed routing, and that
+route is the next step. Until it lands, every check that needs a routed database stands in
+`signoff/pending`.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | placed setup WNS +8.2 ps with ideal clocks (run 5, 0ae58e6); at global route setup -63.6 ps, hold -87.0 ps at FF; not routed yet (open) | run 7, 0ae58e6 with the first cts.tcl |
-| Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by `signoff run --early` (sdc, constrained) | run 5, 0ae58e6 |
+| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | at global route setup +0.2 ps, hold +11.7 ps (SS) and +7.8 ps (FF), estimated parasitics; not routed (open) | run 9, f2d51c0 |
+| Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by `signoff run --early` (sdc, constrained); port registers up to 78 ps from the mean arrival at global route, against 30 ps (open) | run 9, f2d51c0 |
 | Starting utilization | 52% | 52.0% of the 48,187 um2 L | run 5, 0ae58e6 |
 | SLVT share | at most 32% of cells | 0% at placement (SLVT is left to timing repair) | run 5, 0ae58e6 |
 | Flops behind clock gates | at least 92% | 99.97% (14,413 of 14,418) on the trial placement | run 5, 0ae58e6 |
@@ -31,29 +36,37 @@ that need a routed database stand in `signoff/pending`.
 | Static IR drop at full load | 2.4% (3% at 1.25 times the power) | 1.49% VDD, 1.54% VSS, estimate at activity 0.1; about 4.8% with propagated activity | run 5, 0ae58e6 |
 | Fragment in to line out | 32 cycles | 30 cycles (`FIGURE latency_cycles`, RTL) | run 2, 4a1229a |
 | Throughput, 48-byte fragments | 49.77 Gb/s | 52.30 Gb/s (`FIGURE saturation_gbps`, RTL) | run 2, 4a1229a |
-| Size | about 50,000 instances, ceiling 100,000 | 93,308 synthesized cells; 97,794 placed instances with taps | run 5, 0ae58e6 |
+| Size | about 50,000 instances, ceiling 100,000 | 93,308 synthesized cells; 110,071 standard cells at global route with 14,104 hold buffers | run 9, f2d51c0 |
 
 The IR figures are estimates: the SRAMs have no power model, and the cell power rests on an assumed
-activity until the full-load workload runs on the routed netlist. Coverage on the RTL is 99.6% of lines
-and branches, and 27 of 30 mutants (90%) and 20 of 20 control mutants are caught (run 6).
+activity until the full-load workload runs on the routed netlist. Coverage on the RTL is 99.6% of
+lines and 99.6% of branches, and 28 of 30 mutants (93%) and 20 of 20 control mutants are caught
+(CI pre-check of dbd8d26). The two survivors are the write enable of `tail0` stuck at 1, which the
+SRAM models cannot tell from a correct write, and the busy flop stuck at 1, which only costs power.
+
+**RTL freeze** is declared at commit b69be3b, the last change to `rtl/` (the dispatcher's backlog
+counts only valid slots, found by the power run of run 8). Any later RTL change needs a reason from
+a report, a review or a failing test.
 
 ## Using it
 
 The test command is `make test` (what `.ci/run` calls). It lints the RTL, runs the model's
-self-tests, runs `signoff run --only lock,design,bench,mutants`, builds the design through
+self-tests, runs `signoff run --only lock,design,bench,coverage,mutants`, builds the design through
 detailed placement, runs `signoff run --early` on the placed database and holds it to the
 floorplan and scan targets with `scripts/check_layout.py`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the continuous-integration checks above, about 25 minutes on 8 threads |
+| `make test` | the continuous-integration checks above, about 20 minutes on 8 threads |
+| `make signoff` | the flow to GDS, `signoff run signoff/xdc.toml` and every own check below on the final layout; fails if any of them fails |
+| `make handoff` | GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC in `build/handoff` |
 | `make bench` | the eleven testbench runs in Verilator |
 | `make engine-test`, `frontend-test`, `backend-test` | unit benches |
 | `make model` | the two Murphi models (needs Debian's `rumur`; not run in CI) |
 | `make cases` | regenerates `tests/cases` from the Python reference model |
-| `make synth`, `floorplan`, `place` | the flow stages, each saving its database in `build/flow/` |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | the flow stages, each saving its database in `build/flow/` |
 | `make ir`, `make power-sources` | early static IR at placement, and sign-off's bump feed points |
-| `make scan-shift`, `reset-four-state`, `cell-shares` | the project's own checks of a database (default `build/flow/final.odb`) |
+| `make scan-shift`, `reset-four-state`, `cell-shares`, `layout-final` | the project's own checks of a database (default `build/flow/final.odb`) |
 | `make power-ratios`, `idle-sram-enable`, `ir-map` | workload power, idle SRAM enables and the full-load IR map |
 
 Tools: `signoff` (the project's sign-off command, which alone decides whether the design is signed
@@ -71,6 +84,6 @@ Verilog, KLayout and Python 3.11. `build/` holds every product and is never comm
 | `tests/` | generated cases in `tests/cases`, unit benches of the engine, front end and back end |
 | `constraints/` | `func.sdc`, `shift.sdc` and the flow's `flow.sdc` |
 | `flow/` | ORFS configuration and hook scripts: synthesis, floorplan, SRAMs, pins, grid, scan, clock tree |
-| `scripts/` | layout check and layout picture |
+| `scripts/` | layout check, layout picture, scan shift, four-state reset, cell shares, workload power and IR map |
 | `signoff/` | sign-off configuration, the locked limits, feed points and the pending list |
 | `runs/` | run table and run records |
