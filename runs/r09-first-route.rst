@@ -64,3 +64,9 @@ vias along the pins, 2 um beyond them at each end (y = 160.1 to 196.2 um). The s
 the next M5 pair 2.7 um further in and by the M1 and M2 rails. Run 13 routes the global-route
 database of run 9 again with it. The floorplan should keep the straps clear of the pins in the
 first place, which needs a new floorplan and a full run.
+
+Run 13 (commit b7a7036) repeats detailed routing from run 9's global route with the cut. It went
+from 31,465 violations to 4,198, 2,498, 65 and then 7 after its fifth iteration, none of them at the
+notch's edge. The seven left are M3 spacing errors against VSS in the lower arm and one M2
+recheck. The run had not finished when this record was written, so run 13 has no routed figures
+yet.

@@ -128,3 +128,13 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - n/a
      - 15,093
      - clock balance to all registers (r10-clock-balance.rst)
+   * - 13
+     - b7a7036
+     - detailed route of run 9's global route, not finished when recorded
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 7 after iteration 5, none at the notch
+     - n/a
+     - strap cut at the notch's left-edge pins (r09-first-route.rst)

@@ -20,8 +20,9 @@ complete, and the RTL is frozen (below). The flow builds the designed L floorpla
 chains, clock tree and global route with no overflow and met timing at global route (run 9).
 Detailed routing of that pass stopped on 30 violations and four open nets at the pins on the
 notch's left edge, where a power strap left no room for the pin vias, so there is no routed
-database, GDS or whole sign-off run yet. The strap is now cut before detailed routing, and that
-route is the next step. Until it lands, every check that needs a routed database stands in
+database, GDS or whole sign-off run yet. The strap is now cut before detailed routing. Run 13 routes
+run 9 again with the cut and was down to 7 violations, none at the notch, after its fifth
+iteration, but it has not finished. Until it lands, every check that needs a routed database stands in
 `signoff/pending`.
 
 | Target (specification) | Limit | Measured | Run, commit |
