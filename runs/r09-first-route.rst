@@ -66,7 +66,19 @@ database of run 9 again with it. The floorplan should keep the straps clear of t
 first place, which needs a new floorplan and a full run.
 
 Run 13 (commit b7a7036) repeats detailed routing from run 9's global route with the cut. It went
-from 31,465 violations to 4,198, 2,498, 65 and then 7 after its fifth iteration, none of them at the
-notch's edge. The seven left are M3 spacing errors against VSS in the lower arm and one M2
-recheck. The run had not finished when this record was written, so run 13 has no routed figures
-yet.
+from 31,465 violations to 4,198, 2,498, 65, 7 and then 0 after its sixth iteration, with no antenna
+violation, in 2 h 42 min (peak 40.0 GB). Fill, the final report and the GDS followed. With the
+extracted parasitics of the final report (the flow's own figures, not sign-off's)::
+
+    slow setup worst slack     -6.9 ps  tns      -28.5 ps
+    slow hold  worst slack     13.5 ps  tns        0.0 ps
+    fast setup worst slack    219.6 ps  tns        0.0 ps
+    fast hold  worst slack     -4.4 ps  tns      -10.6 ps
+    worst register clock pin slew 46.2 ps at reset_stage1_q$_DFF_P_/CLK
+    standard cells 110071, area 15149.2 um2
+
+The worst setup paths end in the engines' S-box stage registers and the coalescer's line entry, and
+the worst hold path is the ingress skid register's data input from ``in_data``. The flow's own
+static IR analysis in the final report reads 8.46% on VDD and 8.96% on VSS, with its default
+activity and feed points, against 2.4%. It is not sign-off's figure, but it makes IR the largest
+open risk. The whole sign-off run and the project's checks have not yet run on this database.

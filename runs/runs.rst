@@ -130,11 +130,11 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - clock balance to all registers (r10-clock-balance.rst)
    * - 13
      - b7a7036
-     - detailed route of run 9's global route, not finished when recorded
-     - n/a
-     - n/a
-     - n/a
+     - final database and GDS (detailed route of run 9's global route)
+     - -6.9
+     - -28.5
+     - +13.5 (SS), -4.4 (FF)
      - 0
-     - 7 after iteration 5, none at the notch
-     - n/a
+     - 0 (router), 0 antenna
+     - 15,149
      - strap cut at the notch's left-edge pins (r09-first-route.rst)

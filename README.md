@@ -6,38 +6,38 @@ decrypts the payload with AES-128 counter-mode keystream from six iterative engi
 plaintext into 256-bit lines for the packet buffer. It is one flat level, `xdc`, in ASAP7 at
 1.0 GHz, with nine SRAMs.
 
-![Run 9 after global route](runs/r09-global-route.png)
+![Run 13, final layout](runs/r13-final.png)
 
-The picture is run 9 after global route: engines in orange, front end in blue, dispatcher in light
-blue, payload queue, collector and aligner in green, coalescer in purple, output FIFO in red, SRAMs
-dark grey, and the notch for the FEC decoder in black. Clock, scan and repair buffers are light
-grey.
+The picture is the final layout of run 13: engines in orange, front end in blue, dispatcher in
+light blue, payload queue, collector and aligner in green, coalescer in purple, output FIFO in red,
+SRAMs dark grey, and the notch for the FEC decoder in black. Clock, scan, repair and fill cells are
+light grey.
 
 ## Status
 
 The design is **not signed off**. The RTL, testbench, reference model and protocol models are
-complete, and the RTL is frozen (below). The flow builds the designed L floorplan with its scan
-chains, clock tree and global route with no overflow and met timing at global route (run 9).
-Detailed routing of that pass stopped on 30 violations and four open nets at the pins on the
-notch's left edge, where a power strap left no room for the pin vias, so there is no routed
-database, GDS or whole sign-off run yet. The strap is now cut before detailed routing. Run 13 routes
-run 9 again with the cut and was down to 7 violations, none at the notch, after its fifth
-iteration, but it has not finished. Until it lands, every check that needs a routed database stands in
-`signoff/pending`.
+complete, and the RTL is frozen (below). Run 13 is the first routed pass: the designed L floorplan
+with its scan chains and clock tree, global route with no overflow, detailed route with no router
+or antenna violation, fill and GDS. Its first attempt (run 9) stopped at the pins on the notch's
+left edge, where a power strap left no room for the pin vias, and the strap is now cut before
+detailed routing. The whole sign-off run and the project's own checks have not yet run on the
+final database, so every check that needs it stands in `signoff/pending`. The flow's own final
+report gives -6.9 ps of setup at SS and -4.4 ps of hold at FF, and 8.5% of static IR drop with its
+default activity, against 2.4%.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | at global route setup +0.2 ps, hold +11.7 ps (SS) and +7.8 ps (FF), estimated parasitics; not routed (open) | run 9, f2d51c0 |
+| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | routed, flow's final report: setup -6.9 ps (TNS -28.5 ps) at SS, hold +13.5 ps at SS and -4.4 ps at FF (open; sign-off not run) | run 13, b7a7036 |
 | Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by `signoff run --early` (sdc, constrained); port registers up to 78 ps from the mean arrival at global route, against 30 ps (open) | run 9, f2d51c0 |
 | Starting utilization | 52% | 52.0% of the 48,187 um2 L | run 5, 0ae58e6 |
 | SLVT share | at most 32% of cells | 0% at placement (SLVT is left to timing repair) | run 5, 0ae58e6 |
 | Flops behind clock gates | at least 92% | 99.97% (14,413 of 14,418) on the trial placement | run 5, 0ae58e6 |
 | Idle and quarter-load power | 15% and 40% of full load | 0.3% and 26.3%, placement estimate with ideal clocks | run 8, b69be3b |
 | SRAM enables in the idle run | none | none on the trial netlist | run 8, b69be3b |
-| Static IR drop at full load | 2.4% (3% at 1.25 times the power) | 1.49% VDD, 1.54% VSS, estimate at activity 0.1; about 4.8% with propagated activity | run 5, 0ae58e6 |
+| Static IR drop at full load | 2.4% (3% at 1.25 times the power) | routed, flow's final report with its default activity: 8.46% VDD, 8.96% VSS (open, estimate); placement estimate 1.49% and 1.54% at activity 0.1 (run 5) | run 13, b7a7036 |
 | Fragment in to line out | 32 cycles | 30 cycles (`FIGURE latency_cycles`, RTL) | run 2, 4a1229a |
 | Throughput, 48-byte fragments | 49.77 Gb/s | 52.30 Gb/s (`FIGURE saturation_gbps`, RTL) | run 2, 4a1229a |
-| Size | about 50,000 instances, ceiling 100,000 | 93,308 synthesized cells; 110,071 standard cells at global route with 14,104 hold buffers | run 9, f2d51c0 |
+| Size | about 50,000 instances, ceiling 100,000 | 93,308 synthesized cells; 110,071 routed standard cells (15,149 um2) with 14,104 hold buffers | run 13, b7a7036 |
 
 The IR figures are estimates: the SRAMs have no power model, and the cell power rests on an assumed
 activity until the full-load workload runs on the routed netlist. Coverage on the RTL is 99.6% of
