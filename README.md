@@ -22,15 +22,15 @@ or antenna violation, fill and GDS. Its first attempt (run 9) stopped at the pin
 left edge, where a power strap left no room for the pin vias, and the strap is now cut before
 detailed routing. Only part of the sign-off has run on the final database (`signoff run --only
 placement,macros,grid,routing,antenna,slack,clocks,electrical`): placement, macros, grid and
-antenna pass, setup misses by 6.9 ps at SS and hold by 9.4 ps at FF on a few endpoints, and 13 to
-63 pins exceed Liberty's slew limit. The whole run and the project's own checks are still to come,
+antenna pass, setup misses by 6.9 ps at SS and hold by 9.4 ps at FF on a few endpoints, 13 to 63
+pins exceed Liberty's slew limit, and port registers sit up to 99.6 ps from the mean clock arrival. The whole run and the project's own checks are still to come,
 and every open check stands in `signoff/pending`. The flow's final report also reads 8.5% of static
 IR drop with its default activity, against 2.4%.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | routed, sign-off's slack check: setup -6.9 ps at SS (8 endpoints, TNS -28.5 ps), hold -9.4 ps at FF in func and -9.7 ps in shift (9 endpoints); other corners and modes met (open) | run 13, b7a7036 |
-| Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by `signoff run --early` (sdc, constrained); port registers up to 78 ps from the mean arrival at global route, against 30 ps (open) | run 9, f2d51c0 |
+| Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by `signoff run --early` (sdc, constrained); sign-off's clocks check on the routed run 13: port registers up to 99.6 ps from the mean arrival at SS (194 of 487 over the 50 ps limit), 78.5 ps at TT, 66.8 ps at FF (open) | run 13, b7a7036 |
 | Starting utilization | 52% | 52.0% of the 48,187 um2 L | run 5, 0ae58e6 |
 | SLVT share | at most 32% of cells | 0% at placement (SLVT is left to timing repair) | run 5, 0ae58e6 |
 | Flops behind clock gates | at least 92% | 99.97% (14,413 of 14,418) on the trial placement | run 5, 0ae58e6 |
