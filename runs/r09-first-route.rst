@@ -81,4 +81,25 @@ The worst setup paths end in the engines' S-box stage registers and the coalesce
 the worst hold path is the ingress skid register's data input from ``in_data``. The flow's own
 static IR analysis in the final report reads 8.46% on VDD and 8.96% on VSS, with its default
 activity and feed points, against 2.4%. It is not sign-off's figure, but it makes IR the largest
-open risk. The whole sign-off run and the project's checks have not yet run on this database.
+open risk.
+
+Part of the sign-off then ran on the final database (``signoff run --only placement,macros,grid,
+routing,antenna,slack,clocks,electrical``). Placement, macros, grid and antenna pass. The rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on run 13
+   * - slack
+     - setup func SS -6.9 ps (8 of 30,263 endpoints, TNS -28.5 ps); hold func FF -9.4 ps and
+       shift FF -9.7 ps (9 endpoints, ``in_data`` into the ingress skid register); 33 of 36 items pass
+   * - clocks
+     - port registers up to 99.6 ps from the mean arrival at SS (194 of 487 over 50 ps), 78.5 ps
+       at TT and 66.8 ps at FF, worst ``reset_stage1_q``; clock-pin slew passes
+   * - electrical
+     - 13 pins at SS and 63 at FF over Liberty's 320 ps slew (worst 335.5 ps); ``scan_out[2]`` to
+       ``scan_out[6]`` have no buffer ahead of the port
+
+The whole run (function on the netlists, equivalence, crossings, power, IR, DRC and LVS) and the
+project's own checks have not yet run on this database.
