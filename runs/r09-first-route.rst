@@ -84,7 +84,7 @@ activity and feed points, against 2.4%. It is not sign-off's figure, but it make
 open risk.
 
 Part of the sign-off then ran on the final database (``signoff run --only placement,macros,grid,
-routing,antenna,slack,clocks,electrical``). Placement, macros, grid and antenna pass. The rest:
+routing,antenna,slack,clocks,electrical``). Placement, macros, grid, routing (696 mm of wire, no open or short) and antenna pass. The rest:
 
 .. list-table::
    :header-rows: 1

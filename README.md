@@ -21,8 +21,8 @@ with its scan chains and clock tree, global route with no overflow, detailed rou
 or antenna violation, fill and GDS. Its first attempt (run 9) stopped at the pins on the notch's
 left edge, where a power strap left no room for the pin vias, and the strap is now cut before
 detailed routing. Only part of the sign-off has run on the final database (`signoff run --only
-placement,macros,grid,routing,antenna,slack,clocks,electrical`): placement, macros, grid and
-antenna pass, setup misses by 6.9 ps at SS and hold by 9.4 ps at FF on a few endpoints, 13 to 63
+placement,macros,grid,routing,antenna,slack,clocks,electrical`): placement, macros, grid,
+routing and antenna pass, setup misses by 6.9 ps at SS and hold by 9.4 ps at FF on a few endpoints, 13 to 63
 pins exceed Liberty's slew limit, and port registers sit up to 99.6 ps from the mean clock arrival. The whole run and the project's own checks are still to come,
 and every open check stands in `signoff/pending`. The flow's final report also reads 8.5% of static
 IR drop with its default activity, against 2.4%.
