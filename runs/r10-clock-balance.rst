@@ -73,3 +73,8 @@ after the port step had looked. The next version runs the port step last and che
 The ingress clock gate itself (``u_ingress.u_ingress_gate``, enabled by ``in_valid``) arrives 140
 to 210 ps before the mean in every run, because the flops it feeds sit below it. Whether sign-off
 counts a clock gate as a port register is settled by the whole run of run 9.
+
+Run 12 repeated run 11 with the port step moved after the SRAM chains and the slew upsizing. It
+reported no leaf net more than 10 ps early and gave the same figures after the tree as run 11
+(setup +1.0 ps, hold -25.3 ps at SS and -23.6 ps at FF, 109,385 cells). Its global route was
+stopped unfinished to keep memory for the detailed route of run 13, so it has no further figures.

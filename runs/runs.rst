@@ -128,6 +128,16 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - n/a
      - 15,093
      - clock balance to all registers (r10-clock-balance.rst)
+   * - 12
+     - f2d51c0 with a balance step in cts.tcl
+     - clock tree (global route stopped)
+     - +1.0
+     - 0
+     - -25.3 (SS), -23.6 (FF)
+     - n/a
+     - n/a
+     - 15,090
+     - port step after the other clock changes (r10-clock-balance.rst)
    * - 13
      - b7a7036
      - final database and GDS (detailed route of run 9's global route)

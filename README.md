@@ -31,15 +31,15 @@ IR drop with its default activity, against 2.4%.
 |---|---|---|---|
 | Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | routed, sign-off's slack check: setup -6.9 ps at SS (8 endpoints, TNS -28.5 ps), hold -9.4 ps at FF in func and -9.7 ps in shift (9 endpoints); other corners and modes met (open) | run 13, b7a7036 |
 | Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by `signoff run --early` (sdc, constrained); sign-off's clocks check on the routed run 13: port registers up to 99.6 ps from the mean arrival at SS (194 of 487 over the 50 ps limit), 78.5 ps at TT, 66.8 ps at FF (open) | run 13, b7a7036 |
-| Starting utilization | 52% | 52.0% of the 48,187 um2 L | run 5, 0ae58e6 |
-| SLVT share | at most 32% of cells | 0% at placement (SLVT is left to timing repair) | run 5, 0ae58e6 |
-| Flops behind clock gates | at least 92% | 99.97% (14,413 of 14,418) on the trial placement | run 5, 0ae58e6 |
-| Idle and quarter-load power | 15% and 40% of full load | 0.3% and 26.3%, placement estimate with ideal clocks | run 8, b69be3b |
-| SRAM enables in the idle run | none | none on the trial netlist | run 8, b69be3b |
+| Starting utilization | 52% | 52.0% of the 48,187 um2 L at the floorplan (met); routed standard cells and macros take 55.1% of the L (26,537 um2 from sign-off's areas, taps not counted) | run 5, 0ae58e6; run 13, b7a7036 |
+| SLVT share | at most 32% of cells | 0% at placement (SLVT is left to timing repair); not yet measured on the routed run 13 (open) | run 5, 0ae58e6 |
+| Flops behind clock gates | at least 92% | 99.97% (14,413 of 14,418) on the trial placement; not yet measured on the routed run 13 (open) | run 5, 0ae58e6 |
+| Idle and quarter-load power | 15% and 40% of full load | 0.3% and 26.3% (idle 0.08 mW, quarter 7.62 mW, full 28.95 mW), placement estimate with ideal clocks; not yet from the routed netlist (open) | run 8, b69be3b |
+| SRAM enables in the idle run | none | none on the trial netlist; not yet on the routed netlist (open) | run 8, b69be3b |
 | Static IR drop at full load | 2.4% (3% at 1.25 times the power) | routed, flow's final report with its default activity: 8.46% VDD, 8.96% VSS (open, estimate); placement estimate 1.49% and 1.54% at activity 0.1 (run 5) | run 13, b7a7036 |
-| Fragment in to line out | 32 cycles | 30 cycles (`FIGURE latency_cycles`, RTL) | run 2, 4a1229a |
-| Throughput, 48-byte fragments | 49.77 Gb/s | 52.30 Gb/s (`FIGURE saturation_gbps`, RTL) | run 2, 4a1229a |
-| Size | about 50,000 instances, ceiling 100,000 | 93,308 synthesized cells; 110,071 routed standard cells (15,149 um2) with 14,104 hold buffers | run 13, b7a7036 |
+| Fragment in to line out | 32 cycles | 30 cycles (`FIGURE latency_cycles`, RTL; met, netlist simulation not yet run) | run 2, 4a1229a |
+| Throughput, 48-byte fragments | 49.77 Gb/s | 52.30 Gb/s (`FIGURE saturation_gbps`, RTL; met, netlist simulation not yet run) | run 2, 4a1229a |
+| Size | about 50,000 instances, ceiling 100,000 | 93,308 synthesized cells; 110,071 routed standard cells (15,149 um2) with 14,104 hold buffers (met: sign-off's size check counts synthesized cells, at most 1.5 times 100,000) | run 13, b7a7036 |
 
 The IR figures are estimates: the SRAMs have no power model, and the cell power rests on an assumed
 activity until the full-load workload runs on the routed netlist. Coverage on the RTL is 99.6% of
