@@ -248,7 +248,7 @@ def check_pins(block, outline):
 def next_on_chain(net, scan_out):
     """From a net, through buffers and inverters only: the next scan flop, or the scan_out port."""
     frontier = [net] if net is not None else []
-    for _ in range(8):
+    for _ in range(64):
         for current in frontier:
             if any(bterm.getName() == scan_out for bterm in current.getBTerms()):
                 return "end"
