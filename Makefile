@@ -83,7 +83,7 @@ handoff: final
 	mkdir -p $(HANDOFF_DIR)
 	for corner in slow typical fast; do \
 	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=build/flow/final.odb \
-	    HANDOFF_SPEF=build/flow/results/asap7/xdc/base/6_final.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    HANDOFF_SPEF=build/flow/results/asap7/xdc/eco/6_final.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    openroad -no_init -no_splash -threads 4 -exit flow/handoff.tcl || exit 1; \
 	done
 	cp build/flow/final.gds $(HANDOFF_DIR)/xdc.gds

@@ -19,13 +19,14 @@ ORFS_LOGS = $(FLOW_DIR)/logs/asap7/xdc/base
 # A name in the SDC that matches nothing is only a warning in OpenSTA. A missing log fails too.
 check_names = ls $(1) > /dev/null && ! grep -H -E "\[WARNING STA-[0-9]+\] [a-z ]+ '.+' not found" $(1)
 
-.PHONY: synth floorplan place cts grt route final
+.PHONY: synth floorplan place cts grt route eco final
 synth: $(FLOW_DIR)/synth.odb
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb
 cts: $(FLOW_DIR)/cts.odb
 grt: $(FLOW_DIR)/grt.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/synth.odb: $(wildcard rtl/*.sv) flow/config.mk flow/synth.tcl constraints/flow.sdc
@@ -60,10 +61,31 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb flow/route.mk flow/notch_edge.tcl
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $@
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb flow/final.tcl flow/stage_report.tcl
-	$(ORFS) do-finish
-	cp $(ORFS_RESULTS)/6_final.odb $@
+# ECO on the router's database, then detailed route, fill and GDS of its result. These
+# stages run as a flow variant of their own, so that the first route stays as it was.
+ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
+ECO_RESULTS = $(FLOW_DIR)/results/asap7/xdc/eco
+
+$(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/route.odb flow/eco.tcl flow/connect.tcl flow/stage_report.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_1_eco \
+	  ECO_INPUT=$(abspath $<) ECO_DIR=$(abspath $(FLOW_DIR))/eco \
+	  ECO_OUTPUT=$(abspath $(ECO_RESULTS))/5_1_grt.odb
+	$(ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ECO_RESULTS)/5_route.odb $@
+
+# Threshold swaps for slew, setup and hold on the routed result; finishing starts from it
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_route.odb flow/eco_swap.tcl flow/stage_report.tcl
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap \
+	  ECO_INPUT=$(abspath $<) ECO_DIR=$(abspath $(FLOW_DIR))/eco \
+	  ECO_OUTPUT=$(abspath $(ECO_RESULTS))/5_route.odb
+	cp $(ECO_RESULTS)/5_route.odb $@
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb flow/final.tcl flow/stage_report.tcl
+	$(ORFS_ECO) do-finish
+	cp $(ECO_RESULTS)/6_final.odb $@
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
-	$(ORFS) do-gds
-	cp $(ORFS_RESULTS)/6_final.gds $@
+	$(ORFS_ECO) do-gds
+	cp $(ECO_RESULTS)/6_final.gds $@

@@ -3,7 +3,7 @@
 # An empty POWER_SPEF estimates the parasitics from placement
 PYTHON ?= python3
 POWER_ODB ?= build/flow/final.odb
-POWER_SPEF ?= build/flow/results/asap7/xdc/base/6_final.spef
+POWER_SPEF ?= build/flow/results/asap7/xdc/eco/6_final.spef
 POWER_DIR ?= build/power
 POWER_MAP ?= $(POWER_DIR)/ir_map.png
 POWER_THREADS ?= 4
