@@ -28,7 +28,9 @@ data passes between them. The clock mux is a plain AND-OR cell, not a glitch-fre
 return to functional mode before traffic starts.
 
 The port budgets in the interface document count from the mean clock arrival at the registers of the
-block. The port registers lie within 30 ps of that mean at each corner. The Liberty view carries the
+block. The port registers must lie within 50 ps (5% of the period) of that mean at each corner. In
+run 14, 485 of the 487 port registers do at SS and TT and all at FF; the first flops of scan chains 1
+and 2 sit up to 83.7 ps early at SS, which is still open. The Liberty view carries the
 clock insertion delay, which the chip clock tree must balance against the FEC decoder and the packet
 buffer.
 

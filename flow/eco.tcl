@@ -76,15 +76,17 @@ proc is_clock_cell {inst} {
 }
 
 # Port registers
-# Registers that a data input reaches, or that drive a data output, through logic alone.
-# Clock gates are not counted, because their registers are.
+# Registers that an input reaches, or that drive an output, through logic alone. Clock gates
+# are not counted, because their registers are. The first flops of the scan chains count,
+# since scan_in has a budget in functional mode too. The test inputs are left out, as they
+# are held by case analysis and reach nearly every flop.
 proc port_registers {} {
   set block [ord::get_db_block]
   set found {}
   set visited {}
   set nets {}
   foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && [regexp {^(in_|out_ready|rst_n)} [$bterm getName]]} {
+    if {[$bterm getIoType] eq "INPUT" && [regexp {^(in_|out_ready|rst_n|scan_in)} [$bterm getName]]} {
       lappend nets [$bterm getNet]
     }
   }

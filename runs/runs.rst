@@ -147,4 +147,14 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - 0
      - 0 (router), 0 antenna
      - 15,149
-     - strap cut at the notch's left-edge pins (r09-first-route.rst)
+     - strap cut at the notch's left-edge pins (r09-first-route.rst); whole sign-off run (r14-eco.rst)
+   * - 14
+     - a86e10a
+     - ECO on run 13's routed database, detailed route again, threshold swaps, GDS, whole sign-off
+     - +7.3
+     - 0
+     - +8.0 (SS), +7.1 (FF)
+     - 0
+     - 0 (router), 0 (sign-off's deck)
+     - 15,215
+     - clock taps for port registers, hold and slew (r14-eco.rst)

@@ -40,3 +40,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the eight scan chains are stitched by location after global placement, and the test enable of the gates that synthesis adds is tied low until then"
+
+# Faults for the project's own checks of the final database
+[[fault]]
+name = "skipped_scan_flop"
+build = "openroad -python -no_splash -exit tests/faults/skip_scan_flop.py build/flow/final.odb build/flow/scan_chains.txt"
+command = "make scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/flow/final.odb", "build/flow/scan_chains.txt"]
+
+[[fault]]
+name = "slvt_cells"
+build = "openroad -python -no_splash -exit tests/faults/slvt_cells.py build/flow/final.odb"
+command = "make cell-shares"
+says = "CELL SHARES FAIL"
+needs = ["build/flow/final.odb"]
