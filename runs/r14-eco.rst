@@ -140,5 +140,7 @@ cell-shares power-ratios idle-sram-enable ir-map``) all pass on run 14:
 The power and IR figures are estimates, because the SRAMs have no power model and are counted at
 5 and 3 mW each.
 
-Not run on run 14: the hand-off views (``make handoff``) and a second sign-off draw of the DRC
-windows (the deck ran on 129 of the die's 644 windows).
+``make handoff`` ran on run 14 and wrote the GDS, the LEF, Liberty views at the slow, typical and
+fast corners (each corner in a session of its own), the netlist, the SPEF and the SDC of both modes
+to ``build/handoff``. The views were written, not checked against a top level. Sign-off's DRC deck
+ran on 129 of the die's 644 windows, its default draw; no other draw was run.
