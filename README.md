@@ -18,7 +18,8 @@ light grey.
 The design is **not signed off**. The whole sign-off run on run 14 (`signoff run signoff/xdc.toml
 --record`, build/signoff-r14) passes every check except one item of `clocks`: two port registers,
 the first flops of scan chains 1 and 2 in engine 1, sit 83.7 and 81.7 ps before the mean clock
-arrival at SS (61.7 ps at TT), against 50 ps. That item stands in `signoff/pending`. Setup, hold,
+arrival at SS (61.7 ps at TT), against 50 ps; the second figure is from the project's own trace of
+the same clock tree, since sign-off names only the worst register. That item stands in `signoff/pending`. Setup, hold,
 slew, DRC, LVS, IR drop, power, equivalence, gate-level simulation and the project's own checks of
 the final layout pass.
 
