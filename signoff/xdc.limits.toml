@@ -90,3 +90,8 @@ min = 49.77
 [[goal]]
 figure = "bench_latency_cycles"
 max = 32
+
+# Outline at RTL freeze: the L sized for 52% starting utilization, as its bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 61300
