@@ -661,6 +661,11 @@ and it is pending in that cycle only. In that cycle every fetched entry of the s
 written bytes, and the pending write wins over read data that return in the same cycle. A tail write
 goes before a tail read on the same bank, and the read waits a cycle.
 
+A tail write stores the unfinished line of the port in both SRAMs of its bank at address
+``port[8:1]``, with byte ``i`` of the line in bits ``8i+7:8i`` of {tail1, tail0} or {tail3, tail2}.
+Only a delivered fragment that leaves bytes in the tail without ending its SDU makes one, and
+nothing else writes a tail SRAM.
+
 A fragment or error close merges with the line register when the previous fragment or error close in
 the coalescer belonged to the same port, and with its fetched entry otherwise. Responses and
 PORT_BASE changes in between do not count.
@@ -794,6 +799,13 @@ The ingress register and its skid entry have a separate gate outside the block g
 the mean. The ingress valid flop then opens the block gate for the next cycle. A gate near the clock
 root sees its clock early, and its enable path loses the insertion delay. Each such enable comes
 straight from one flop. All gates open when ``scan_en`` is 1.
+
+The block clock stops one cycle after the block has emptied. The busy flop falls at the first edge
+at which no unit holds work, and the latch of the block gate then keeps the block clock low from the
+next edge on. A response leaves only after the work of all the traffic ahead of it, so when traffic
+ends with a read, the block clock rises at most once after the egress handshake of the response, at
+the next edge, and not again until a beat is accepted. The idle run checks that no edge of the block
+clock comes more than one cycle after the last handshake on either port.
 
 Only the five flops named under Clocks run on the ungated core clock. Well over 99% of flops are
 behind a gate, against the limit of 92%. No SRAM is enabled without an access, and none is enabled
@@ -1025,9 +1037,10 @@ Verification
 ============
 
 The reference model (``model/xdc_model.py``) implements the rules of this document one fragment at a
-time in stream order. It writes the stimulus, expected lines and fragment table of each case into
-``tests/cases``. The top-level testbench (``tb/xdc_tb.sv``) is written from this specification,
-drives the cases with timing of its choosing, and compares the lines in order.
+time in stream order. It writes the stimulus, expected lines, fragment table and tail writes of each
+case into ``tests/cases``. The top-level testbench (``tb/xdc_tb.sv``) is written from this
+specification, drives the cases with timing of its choosing, and compares the lines and the writes
+at the pins of the tail SRAMs in order.
 
 .. list-table::
    :header-rows: 1
@@ -1057,7 +1070,7 @@ drives the cases with timing of its choosing, and compares the lines in order.
        ``out_valid`` low in reset, the state after reset
    * - idle
      - Configuration, then at least 2,000 cycles with ``in_valid`` low
-     - Activity for the idle power figure
+     - Activity for the idle power figure, the block clock stops
    * - quarter_load
      - 25% of the line rate over 64 ports
      - Activity for the quarter-load power figure

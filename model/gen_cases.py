@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes tests/cases/NAME/{stim,exp,frag}.hex from the reference model."""
+"""Writes tests/cases/NAME/{stim,exp,frag,tail}.hex from the reference model."""
 
 import argparse
 import random
@@ -17,6 +17,7 @@ REPOSITORY = Path(__file__).resolve().parent.parent
 MAX_GAP = 255
 LINE_RATE_GBPS = 49.77
 PACKET_WORDS = 32
+TAIL_DIGITS = 68
 
 
 # Configuration commands, each a list of 64-bit words
@@ -40,6 +41,26 @@ def write_register(address, value):
 
 def read_register(address):
     return [command_word(READ_REGISTER, address)]
+
+
+class TailModel(Xdc):
+    """The model, with the tail that each delivered fragment leaves in the tail SRAMs."""
+
+    def reset(self):
+        super().reset()
+        self.tail_writes = []
+
+    def deliver(self, index, record, payload):
+        super().deliver(index, record, payload)
+        tail = self.contexts[index].tail
+        if tail:
+            self.tail_writes.append((index, bytes(tail)))
+
+
+def tail_record(write):
+    index, tail = write
+    data = int.from_bytes(tail.ljust(LINE_BYTES - 1, b"\0"), "little")
+    return f"{index:04x}{len(tail):02x}{data:062x}"
 
 
 class Case:
@@ -95,7 +116,7 @@ class Case:
         return self.random.randbytes(length)
 
     def model(self):
-        model = Xdc()
+        model = TailModel()
         model.run(self.beats)
         return model
 
@@ -895,6 +916,7 @@ def render(case):
         "stim.hex": hex_file(title, [stim_record(beat) for beat in case.beats], STIM_DIGITS),
         "exp.hex": hex_file(title, [exp_record(line) for line in model.lines], EXP_DIGITS),
         "frag.hex": hex_file(title, [frag_record(fragment) for fragment in model.fragments], FRAG_DIGITS),
+        "tail.hex": hex_file(title, [tail_record(write) for write in model.tail_writes], TAIL_DIGITS),
     }
     return files, model
 

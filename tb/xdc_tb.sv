@@ -5,6 +5,7 @@ module xdc_tb;
   localparam int STIM_DEPTH = 32768;
   localparam int LINE_DEPTH = 16384;
   localparam int FRAGMENT_DEPTH = 8192;
+  localparam int TAIL_DEPTH = 8192;
   localparam int RESET_CYCLES = 4;
   localparam int INIT_CYCLES = 256;
   localparam int READY_TIMEOUT = 1000;
@@ -13,6 +14,7 @@ module xdc_tb;
   localparam int DRAIN_CYCLES = 64;
   localparam int IDLE_CYCLES = 2100;
   localparam int LATENCY_LIMIT = 30;
+  localparam int BLOCK_CLOCK_STOP = 1;
   localparam real LINE_RATE_GBPS = 49.77;
   localparam logic [15:0] CONFIG_PORT = 16'hFFFE;
 
@@ -99,9 +101,11 @@ module xdc_tb;
   logic [111:0] stim_memory [STIM_DEPTH + 1];
   logic [287:0] line_memory [LINE_DEPTH + 1];
   logic [31:0]  fragment_memory [FRAGMENT_DEPTH + 1];
+  logic [271:0] tail_memory [TAIL_DEPTH + 1];
   int           stim_count;
   int           line_count;
   int           fragment_count;
+  int           tail_count;
   int           beat_cycle [STIM_DEPTH];
   int           line_cycle [LINE_DEPTH];
 
@@ -168,6 +172,18 @@ module xdc_tb;
   logic [31:0]  random_state;
   string        test_name;
 
+  // Tail SRAM writes and block clock edges, set by the probes at the SRAM pins
+  bit           tail_check_on;
+  int           tail_index;
+  bit           tail_written [4];
+  logic [7:0]   tail_address [4];
+  logic [127:0] tail_data [4];
+  int           tail_probes = 0;
+  int           block_clock_edges = 0;
+  int           block_clock_seen;
+  int           last_block_clock;
+  int           last_transfer;
+
   // Record fields
   function automatic int beat_gap(int index);
     return int'(stim_memory[index + 1][111:104]);
@@ -199,6 +215,8 @@ module xdc_tb;
     stim_count = 0;
     line_count = 0;
     fragment_count = 0;
+    tail_count = 0;
+    tail_index = 0;
     send_index = 0;
     line_index = 0;
     offering = 1'b0;
@@ -251,22 +269,27 @@ module xdc_tb;
     stim_memory[0] = '1;
     line_memory[0] = '1;
     fragment_memory[0] = '1;
+    tail_memory[0] = '1;
     $readmemh({folder, "stim.hex"}, stim_memory);
     $readmemh({folder, "exp.hex"}, line_memory);
     $readmemh({folder, "frag.hex"}, fragment_memory);
-    if (stim_memory[0] == '1 || line_memory[0] == '1 || fragment_memory[0] == '1) begin
-      fail($sformatf("missing stim.hex, exp.hex or frag.hex in %s", folder));
+    $readmemh({folder, "tail.hex"}, tail_memory);
+    if (stim_memory[0] == '1 || line_memory[0] == '1 || fragment_memory[0] == '1 || tail_memory[0] == '1) begin
+      fail($sformatf("missing stim.hex, exp.hex, frag.hex or tail.hex in %s", folder));
     end
-    if (stim_memory[0] > 112'(STIM_DEPTH) || line_memory[0] > 288'(LINE_DEPTH) || fragment_memory[0] > 32'(FRAGMENT_DEPTH)) begin
+    if (stim_memory[0] > 112'(STIM_DEPTH) || line_memory[0] > 288'(LINE_DEPTH) || fragment_memory[0] > 32'(FRAGMENT_DEPTH)
+        || tail_memory[0] > 272'(TAIL_DEPTH)) begin
       fail($sformatf("case %s is larger than the bench tables", name));
     end
     stim_count = int'(stim_memory[0]);
     line_count = int'(line_memory[0]);
     fragment_count = int'(fragment_memory[0]);
+    tail_count = int'(tail_memory[0]);
     if (stim_count == 0) begin
       fail($sformatf("case %s has no beats", name));
     end
-    $display("case %s: %0d beats, %0d lines, %0d fragments", name, stim_count, line_count, fragment_count);
+    $display("case %s: %0d beats, %0d lines, %0d fragments, %0d tail writes", name, stim_count, line_count,
+             fragment_count, tail_count);
   endtask
 
   // Random numbers, independent of $urandom so that a seed repeats a run
@@ -504,6 +527,62 @@ module xdc_tb;
     end
   endtask
 
+  // Tail SRAM writes against the case, in stream order. A port's tail sits at address port[8:1] of
+  // {tail1, tail0} for even ports and {tail3, tail2} for odd ones, so both SRAMs of a pair are written together.
+  task automatic check_tail_writes();
+    logic [271:0] record;
+    logic [247:0] stored;
+    logic [8:0]   port;
+    int           bytes;
+    int           pair;
+
+    if (!(tail_written[0] || tail_written[1] || tail_written[2] || tail_written[3])) begin
+      return;
+    end
+    if (tail_check_on) begin
+      if (tail_written[0] != tail_written[1] || tail_written[2] != tail_written[3]
+          || (tail_written[0] && tail_written[2])) begin
+        fail($sformatf("tail SRAMs 0 to 3 written as %b%b%b%b in one cycle, not as one pair", tail_written[0],
+                       tail_written[1], tail_written[2], tail_written[3]));
+      end
+      pair = tail_written[0] ? 0 : 1;
+      if (tail_address[2 * pair] != tail_address[2 * pair + 1]) begin
+        fail($sformatf("tail pair %0d written at addresses %h and %h", pair, tail_address[2 * pair],
+                       tail_address[2 * pair + 1]));
+      end
+      if (tail_index >= tail_count) begin
+        fail($sformatf("tail pair %0d written at address %h, after all %0d tail writes of the case", pair,
+                       tail_address[2 * pair], tail_count));
+      end
+      record = tail_memory[tail_index + 1];
+      port = record[264:256];
+      bytes = int'(record[255:248]);
+      stored = {tail_data[2 * pair + 1][119:0], tail_data[2 * pair]};
+      if (int'(port[0]) != pair || tail_address[2 * pair] != port[8:1]) begin
+        fail($sformatf("tail write %0d went to pair %0d address %h, the case expects port %0d", tail_index, pair,
+                       tail_address[2 * pair], port));
+      end
+      for (int i = 0; i < bytes; i++) begin
+        if (stored[8 * i +: 8] !== record[8 * i +: 8]) begin
+          fail($sformatf("tail write %0d of port %0d has byte %0d %h, the case expects %h", tail_index, port, i,
+                         stored[8 * i +: 8], record[8 * i +: 8]));
+        end
+      end
+      tail_index++;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      tail_written[bank] = 1'b0;
+    end
+  endtask
+
+  // Block clock edges seen at the SRAM clock pins, by the cycle of the edge
+  task automatic note_block_clock();
+    if (block_clock_edges != block_clock_seen) begin
+      block_clock_seen = block_clock_edges;
+      last_block_clock = cycle_count;
+    end
+  endtask
+
   // Output sampling and pin rules, between the edges
   task automatic sample_outputs();
     logic [91:0]  in_now;
@@ -574,6 +653,7 @@ module xdc_tb;
     bit progress;
     progress = 1'b0;
     if (in_valid && seen_in_ready === 1'b1) begin
+      last_transfer = cycle_count;
       beats_since_reset++;
       beat_cycle[send_index] = cycle_count;
       if (first_data_cycle < 0 && beat_port(send_index) != CONFIG_PORT) begin
@@ -585,6 +665,7 @@ module xdc_tb;
       progress = 1'b1;
     end
     if (reset_acted && seen_out_valid === 1'b1 && out_ready) begin
+      last_transfer = cycle_count;
       check_line();
       line_cycle[line_index] = cycle_count;
       last_out_cycle = cycle_count;
@@ -619,6 +700,8 @@ module xdc_tb;
   initial begin
     forever begin
       @(negedge clk);
+      check_tail_writes();
+      note_block_clock();
       #(period_ns / 8.0);
       drive_reset();
       drive_ingress();
@@ -662,7 +745,10 @@ module xdc_tb;
     sending = 1'b0;
     random_ready = 1'b0;
     repeat (DRAIN_CYCLES) step();
-    $display("case %s: %0d beats and %0d lines matched", case_name, send_index, line_index);
+    if (tail_index != tail_count) begin
+      fail($sformatf("%0d of %0d tail writes seen", tail_index, tail_count));
+    end
+    $display("case %s: %0d beats, %0d lines and %0d tail writes matched", case_name, send_index, line_index, tail_index);
   endtask
 
   task automatic idle_stretch(input int cycles, input string figure);
@@ -849,10 +935,23 @@ module xdc_tb;
     $display("reset_a kept a prefix of %0d lines", lines_before);
   endtask
 
+  // The block clock must stop within BLOCK_CLOCK_STOP cycles of the last handshake and stay stopped
   task automatic run_idle();
+    int stopped;
     load_case(case_name);
     run_case();
     idle_stretch(IDLE_CYCLES, "idle");
+    step();
+    if (block_clock_edges == 0) begin
+      fail("no block clock edge was seen at the tail SRAM clock pins");
+    end
+    stopped = last_block_clock - last_transfer;
+    $display("last block clock edge in cycle %0d, %0d after the last handshake in cycle %0d", last_block_clock,
+             stopped, last_transfer);
+    if (stopped > BLOCK_CLOCK_STOP) begin
+      fail($sformatf("block clock edge in cycle %0d, %0d cycles after the last handshake (limit %0d)",
+                     last_block_clock, stopped, BLOCK_CLOCK_STOP));
+    end
   endtask
 
   task automatic run_load(input string figure);
@@ -1018,6 +1117,15 @@ module xdc_tb;
       last_counter[i] = '0;
     end
     beats_since_reset = 0;
+    tail_count = 0;
+    tail_index = 0;
+    tail_check_on = 1'b0;
+    for (int bank = 0; bank < 4; bank++) begin
+      tail_written[bank] = 1'b0;
+    end
+    block_clock_seen = block_clock_edges;
+    last_block_clock = -1;
+    last_transfer = -1;
     for (int i = 0; i < STIM_DEPTH; i++) begin
       beat_cycle[i] = -1;
     end
@@ -1048,6 +1156,10 @@ module xdc_tb;
     reset_cycles_left = RESET_CYCLES;
     repeat (RESET_CYCLES) step();
     wait_ready();
+    if (tail_probes != 15) begin
+      fail($sformatf("probes found at tail SRAMs %b, expected all four", 4'(tail_probes)));
+    end
+    tail_check_on = 1'b1;
 
     case (test_name)
       "smoke", "hazards": begin
@@ -1071,3 +1183,50 @@ module xdc_tb;
   end
 
 endmodule
+
+// Pins of a 256x128 SRAM model for the testbench. The tail SRAMs report their writes, and tail0 counts
+// the edges of the block clock, which drives every SRAM clock pin.
+module xdc_tb_sram_probe (
+  input logic         clk,
+  input logic         ce_in,
+  input logic         we_in,
+  input logic [7:0]   addr_in,
+  input logic [127:0] wd_in
+);
+
+  int bank = -1;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    bank = -1;
+    for (int i = 0; i + 6 < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_tail" && path[i + 6] >= "0" && path[i + 6] <= "3") begin
+        bank = int'(path[i + 6]) - int'("0");
+      end
+    end
+    if (bank >= 0) begin
+      xdc_tb.tail_probes |= 1 << bank;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (bank == 0) begin
+      xdc_tb.block_clock_edges++;
+    end
+    if (bank >= 0 && ce_in && we_in) begin
+      xdc_tb.tail_written[bank] = 1'b1;
+      xdc_tb.tail_address[bank] = addr_in;
+      xdc_tb.tail_data[bank] = wd_in;
+    end
+  end
+
+endmodule
+
+bind fakeram_256x128 xdc_tb_sram_probe u_bench_probe (
+  .clk     (clk),
+  .ce_in   (ce_in),
+  .we_in   (we_in),
+  .addr_in (addr_in),
+  .wd_in   (wd_in)
+);
