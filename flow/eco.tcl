@@ -5,7 +5,7 @@
 # with no port buffer. We mend them here on the router's own database: the clock tree is
 # tapped earlier ahead of late port registers and delayed ahead of early ones, then slew,
 # setup and hold are repaired with extracted parasitics, and only new and resized cells are
-# legalized. The flow's detailed route then routes the result again.
+# legalized. The changes are then applied to the routed database in a session of its own.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -19,7 +19,9 @@ set eco_dir $::env(ECO_DIR)
 file mkdir $eco_dir
 
 # Starting point
+source [file join [file dirname [info script]] eco_changes.tcl]
 remove_fillers
+set before_netlist [netlist_snapshot]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -436,33 +438,12 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Routing
-# A detailed route of the changed nets alone, in a session that loads the routed database,
-# starts with every net again and ran out of memory, so every signal wire is taken out
-# here and the flow's own detailed route runs on the global route's guides. The guides of
-# the unchanged nets are those of the first global route, and global routing here gives
-# the changed and new nets theirs.
+# Change list
+# Extraction has rewritten this session's wires, so the database is not written here. The
+# changes go to a script that flow/eco_apply.tcl plays on the router's own database, where
+# only the nets they touch are routed again.
 global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
-set unguided 0
-set wires 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wires
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-    incr unguided
-  }
-}
-utl::info FLW 757 "ECO: wires of $wires nets taken out."
-if {$unguided > 0} {
-  utl::error FLW 758 "$unguided nets have no routing guide."
-}
+write_changes $before_netlist [netlist_snapshot] $eco_dir/changes.tcl
 
-source [file join [file dirname [info script]] connect.tcl]
 set stage eco
 source [file join [file dirname [info script]] stage_report.tcl]
-write_db $::env(ECO_OUTPUT)

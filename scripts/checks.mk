@@ -15,7 +15,13 @@ CELL_MODELS = build/checks/cells.v
 $(CHECK_DIR)/netlist.v:
 	$(PYTHON) scripts/scan_shift.py netlist $(CHECK_ODB) $@
 
-$(CELL_MODELS): scripts/scan_shift.py scripts/liberty_models.py
+# The models are keyed by the content of their sources, as the flow's stages are
+CELL_LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBERTY = $(sort $(foreach vt,LVT RVT SLVT,$(wildcard $(CELL_LIBERTY_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_*.lib*)))
+build/checks/keys/cells.key: FORCE
+	+@$(CONTENT_KEY) $@ --files scripts/scan_shift.py scripts/liberty_models.py $(CELL_LIBERTY)
+
+$(CELL_MODELS): build/checks/keys/cells.key
 	$(PYTHON) scripts/scan_shift.py models $@
 
 # Checks

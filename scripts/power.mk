@@ -19,18 +19,29 @@ POWER_OPENROAD = $(POWER_ENV) openroad -no_init -no_splash -threads $(POWER_THRE
 # The products below belong to one database. It is named by path, time and size rather than
 # by a dependency, because the flow has a rule for it and a dependency would start the flow.
 $(POWER_DIR)/database: power-force
-	@mkdir -p $(@D)
-	@stamp="$(abspath $(POWER_ODB)) $$(stat -L -c '%Y %s' $(POWER_ODB))" && \
+	+@mkdir -p $(@D)
+	+@stamp="$(abspath $(POWER_ODB)) $$(stat -L -c '%Y %s' $(POWER_ODB))" && \
 	  { echo "$$stamp" | cmp -s - $@ || echo "$$stamp" > $@; }
 
+# Scripts and testbench files are keyed by their content, so that a new checkout starts nothing
+$(POWER_DIR)/keys/netlist.key: power-force
+	+@$(CONTENT_KEY) $@ --files scripts/power_netlist.tcl
+
+$(POWER_DIR)/keys/cells.key: power-force
+	+@$(CONTENT_KEY) $@ --files scripts/power_cells.py scripts/liberty_models.py $(POWER_LIBERTY) \
+	  --settings 'srams=$(POWER_SRAMS)'
+
+$(POWER_DIR)/keys/simulation.key: power-force
+	+@$(CONTENT_KEY) $@ --files $(POWER_BENCH) scripts/power_sim.py
+
 # Netlist without physical cells, cell models and the netlist simulation
-$(POWER_DIR)/netlist.v: $(POWER_DIR)/database scripts/power_netlist.tcl
+$(POWER_DIR)/netlist.v: $(POWER_DIR)/database $(POWER_DIR)/keys/netlist.key
 	POWER_NETLIST=$@ $(POWER_OPENROAD) scripts/power_netlist.tcl
 
-$(POWER_DIR)/cells.v: $(POWER_DIR)/netlist.v scripts/power_cells.py scripts/liberty_models.py
+$(POWER_DIR)/cells.v: $(POWER_DIR)/netlist.v $(POWER_DIR)/keys/cells.key
 	$(PYTHON) scripts/power_cells.py $< $@ --external $(POWER_SRAMS) --liberty $(POWER_LIBERTY)
 
-$(POWER_DIR)/obj/xdc_power: $(POWER_DIR)/netlist.v $(POWER_DIR)/cells.v $(POWER_BENCH) scripts/power_sim.py
+$(POWER_DIR)/obj/xdc_power: $(POWER_DIR)/netlist.v $(POWER_DIR)/cells.v $(POWER_DIR)/keys/simulation.key
 	$(PYTHON) scripts/power_sim.py --directory $(POWER_DIR) build --netlist $(POWER_DIR)/netlist.v \
 	  --cells $(POWER_DIR)/cells.v --srams $(POWER_SRAMS) --threads $(POWER_THREADS)
 
