@@ -37,10 +37,11 @@ buffer.
 Scan
 ====
 
-The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,802 or 1,803 flops each (run 5).
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 1,802 or 1,803 flops each.
 All flops are scan flops. Shift runs at up to 100 MHz on ``scan_clk`` with ``test_mode`` and
-``scan_en`` at 1, and ``scan_en`` opens all clock gates. The chains are stitched by location after
-global placement, and their order is the one in the delivered netlist. ``scan_en`` must also change
+``scan_en`` at 1, and ``scan_en`` opens all clock gates. The chains are stitched after global
+placement, with the flops of each clock gate kept together, and their order is the one in the
+delivered netlist. ``scan_en`` must also change
 only while ``clk`` is stopped. Its setup paths into the ``clk`` registers and clock gates are not
 timed by the implementation flow, and the functional sign-off mode holds it at 0.
 

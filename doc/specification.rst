@@ -990,8 +990,16 @@ the block gate, the ingress gate and the ungated flops sit near the pins. SRAM c
 the register tree. Port registers must lie within 50 ps (5% of the period) of the mean clock
 arrival at each corner, which sign-off checks.
 
-All flops are scan flops. Eight chains of 1,802 or 1,803 flops each (run 5) are stitched by location after
-global placement. The ASAP7 SDFH flops have only an inverting output (QN), and each flop inverts the
+All flops are scan flops. Eight chains of 1,802 or 1,803 flops each are stitched after global
+placement. The flops are grouped by the clock gate that drives them, and a group follows the groups
+under the same engine gate and block gate, so that two neighbours on a chain share their clock down
+to the last gate. Inside a group the flops are ordered by location. A chain that ran from one branch
+of the tree to another would see up to 800 ps of clock that its two ends do not share, and the 5%
+derate on it would call for hold buffers on the shift path. With the chains stitched by location
+(runs 5 to 15), 9,701 of 14,410 neighbours sat under different gates and hold repair after the tree
+added 14,381 buffers. Grouped by gate, 203 neighbours differ and hold repair added 3,656 buffers, at
+the cost of about twice the chain wire (54.8 mm against 27.5 mm after detailed placement; run 16).
+The ASAP7 SDFH flops have only an inverting output (QN), and each flop inverts the
 data that it shifts on. With one shift clock, no lockup latches are needed.
 
 Timing
