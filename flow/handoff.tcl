@@ -6,12 +6,13 @@ set out $::env(HANDOFF_DIR)
 file mkdir $out
 
 # Libraries of this corner only. With several corners loaded, each view would get the slow
-# corner's clock-to-output.
+# corner's clock-to-output. The platform uses the 211120 release, and the kit holds a second
+# SIMPLE RVT FF file that would load over it.
 set suffix [dict get {slow SS typical TT fast FF} $corner]
 set nldm $::env(PLATFORM_DIR)/lib/NLDM
 foreach group {AO INVBUF OA SEQ SIMPLE} {
   foreach vt {LVT RVT SLVT} {
-    foreach lib [glob $nldm/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*.lib*] {
+    foreach lib [glob $nldm/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_211120.lib*] {
       read_liberty $lib
     }
   }
