@@ -316,3 +316,57 @@ the integration notes:
        used its fetched entry.
      - Clear one-beat A1 and A2 of port 2 back to back.
      - Clear one-beat A1, B and A2 back to back
+
+Implementation findings
+=======================
+
+The plan left the following cases open. Each was found in a run or by the mutant draw, and the
+last column names the check that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The scan chains were stitched by location, so 9,701 of 14,410 neighbours hung on different
+       clock gates. A shift path between branches that part near the root sees about 800 ps of
+       clock that its ends do not share, and the 5% derate on it needed 14,381 hold buffers.
+     - Minor
+     - Chains group the flops by clock gate and keep the groups of one engine and of the block
+       gate together (run 16: 203 neighbours differ, 3,656 hold buffers).
+     - scan shift check, layout check, hold at sign-off
+   * - I2
+     - The first flop of a chain is a port register, because ``scan_in`` has a budget in the
+       functional mode. The clock ECO searched from the data ports only, and two such flops in
+       engine 1 sat 84 ps before the mean arrival (run 14).
+     - Minor
+     - The ECO's port search starts at ``scan_in`` too.
+     - sign-off's port skew at every corner
+   * - I3
+     - The plan gave no figure for how soon the block clock stops after the last transfer. A busy
+       flop stuck at 1, which keeps the block clock running, changed no output and survived the
+       mutant draw.
+     - Minor
+     - The specification states that the block clock stops one cycle after the block has
+       emptied, and the idle run checks it.
+     - idle run
+   * - I4
+     - A write enable of ``tail0`` stuck at 1 writes only the tail that is being read, which the
+       reading fragment then rewrites or empties, so no output changes and the mutant survived.
+     - Minor
+     - The model writes each case's tail writes, and the testbench compares every tail SRAM write
+       with them at the SRAM pins.
+     - every bench run with a tail write
+   * - I5
+     - The ECO extracted parasitics in the session that then routed the changed nets. Extraction
+       rewrites the routed wires, so the router started every net again and ran out of memory
+       (run 14).
+     - Minor
+     - The ECO is split. A session with extraction writes a change list, and a second session, in
+       which nothing is extracted, plays it on the router's database.
+     - run 15

@@ -119,6 +119,13 @@ The first flops of the scan chains are port registers too, because ``scan_in`` h
 functional mode. Run 14's ECO looked only at the data ports and left two of them, in engine 1, up to
 84 ps early at SS. The search now includes ``scan_in``.
 
+The ECO runs in two sessions. The first extracts the routed database, makes the changes above and
+the repairs, and writes them as a change list. The second plays the list on the router's database,
+in which nothing has been extracted, because extraction rewrites the routed wires and the router
+would then start every net again. A detailed route that kept the untouched wires stopped on a pin
+without an access point twice (run 15), so every signal wire is taken out and routed again from
+the guides.
+
 Modes
 -----
 

@@ -138,7 +138,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb $(FLOW_KEYS)/route.key
 # ECO on the router's database, then detailed route, fill and GDS of its result. These
 # stages run as a flow variant of their own, so that the first route stays as it was. The
 # analysis session extracts and writes a change list, and a second session plays it on the
-# routed database, so that the detailed route takes only the nets that the ECO touched.
+# routed database, where nothing has been extracted.
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/xdc/eco
 

@@ -158,3 +158,34 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - 0 (router), 0 (sign-off's deck)
      - 15,215
      - clock taps for port registers, hold and slew (r14-eco.rst)
+   * - 15
+     - df5cd8b, ea8f2d6
+     - ECO on run 13's routed database in two sessions; detailed route stopped twice (DRT-1231),
+       third attempt with every wire taken out
+     - +5.5 (ECO session)
+     - 0
+     - +9.1 (SS), +8.0 (FF)
+     - n/a
+     - n/a
+     - 15,216
+     - change list and incremental route (r15-eco-split.rst)
+   * - 16
+     - e97736f
+     - clock tree and its repair, 4 threads
+     - +1.0
+     - 0
+     - -6.1 (SS), -18.9 (FF)
+     - n/a
+     - n/a
+     - 14,271
+     - scan chains by clock gate, 3,656 hold buffers (r16-chains-by-gate.rst)
+   * - 17
+     - e97736f with scratch trials
+     - clock tree, in memory, no repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - insertion delay by level, builder options 714 to 641 ps at SS (r17-clock-tree-levels.rst)

@@ -24,12 +24,25 @@ slew, DRC, LVS, IR drop, power, equivalence, gate-level simulation and the proje
 the final layout pass.
 
 Run 14 is the first routed pass (run 13: the designed L floorplan, scan chains, clock tree, global
-and detailed route) followed by the scripted ECO on its routed database (`make eco`). The ECO moved
-the late port registers up their delay chains, delayed early ones, buffered five scan outputs,
-repaired slew, setup and hold, routed the result again and finished with threshold swaps. Its port
-search started from the data ports only, so it missed the two flops behind `scan_in`; the search now
-starts from `scan_in` as well, but that version has not been routed yet. The run records in `runs/`
-give the figures before and after.
+and detailed route) followed by the scripted ECO on its routed database. Its port search started
+from the data ports only, so it missed the two flops behind `scan_in`. Run 15 routes the ECO that
+includes them (it brings all 487 port registers within 35 ps of the mean in its own session), but
+its first two detailed routes, which kept the wires that the ECO had not touched, stopped on a pin
+without an access point (DRT-1231). The third, with every wire taken out as in run 14, had not
+finished when this status was written, so no whole sign-off run exists for it yet.
+
+Since run 14 the flow has changed in ways that no routed run has used yet:
+
+- The scan chains are grouped by clock gate (run 16). After the tree and its repair, hold repair
+  added 3,656 buffers against 14,381 with the chains stitched by location.
+- The ECO runs in two sessions: one with extraction writes a change list, and one on the router's
+  database plays it (run 15).
+- Each flow stage is keyed on the content of its inputs, so a restored `build/` is reused in a new
+  checkout.
+
+The clock tree has a mean insertion delay of 681 ps at SS (run 14, sign-off's parasitics), and
+run 17 measured where it goes. The tree builder's options alone brought it from 714 to 641 ps at
+the tree stage, far from the aim of about 450 ps, so a tree designed by gate level is still to do.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -46,10 +59,11 @@ give the figures before and after.
 | Size | about 50,000 instances, ceiling 100,000 | 93,135 synthesized cells (sign-off's size check, met); 110,973 routed standard cells (15,215 um2) with about 15,000 hold buffers | run 14, a86e10a |
 
 The IR and power figures are estimates: the SRAMs have no power model and are counted at the
-specification's 5 and 3 mW. Coverage on the RTL is 99.6% of lines and 99.6% of branches, and 28
-of 30 mutants (93%) and 20 of 20 control mutants are caught. The two survivors are the write
-enable of `tail0` stuck at 1, which the SRAM models cannot tell from a correct write, and the busy
-flop stuck at 1, which only costs power.
+specification's 5 and 3 mW. Coverage on the RTL is 99.6% of lines and 99.6% of branches (run 14).
+All 30 mutants of the draw and 20 of 20 control mutants are caught (`signoff run --only mutants`
+at b89ed5d). The two that survived run 14, the write enable of `tail0` stuck at 1 and the busy
+flop stuck at 1, are caught by the testbench's check of every tail SRAM write against the model
+and by the idle run's check that the block clock stops one cycle after the last handshake.
 
 **RTL freeze** is declared at commit b69be3b, the last change to `rtl/` (the dispatcher's backlog
 counts only valid slots, found by the power run of run 8). Any later RTL change needs a reason from
@@ -71,7 +85,9 @@ floorplan and scan targets with `scripts/check_layout.py`.
 | `make engine-test`, `frontend-test`, `backend-test` | unit benches |
 | `make model` | the two Murphi models (needs Debian's `rumur`; not run in CI) |
 | `make cases` | regenerates `tests/cases` from the Python reference model |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, each saving its database in `build/flow/`; `eco` is the scripted ECO on the routed database (`flow/eco.tcl`, then the flow's detailed route and `flow/eco_swap.tcl`), and `final` finishes its result |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, each saving its database in `build/flow/`; `eco` is the scripted ECO on the routed database (`flow/eco.tcl` writes a change list, `flow/eco_apply.tcl` plays it on the router's database, then the flow's detailed route and `flow/eco_swap.tcl`), and `final` finishes its result |
+| `make adopt-keys` | records the stage keys for a `build/flow/` whose databases are trusted as built from the current inputs (each stage reruns only when the content of its inputs changes) |
+| `scripts/clock_tree.sh DATABASE [SPEF_SS SPEF_TT SPEF_FF]` | insertion delay, skew, clock-pin slew and port registers against the mean at SS, TT and FF, and the latency of each gate level |
 | `make ir`, `make power-sources` | early static IR at placement, and sign-off's bump feed points |
 | `make scan-shift`, `reset-four-state`, `cell-shares`, `layout-final` | the project's own checks of a database (default `build/flow/final.odb`) |
 | `make power-ratios`, `idle-sram-enable`, `ir-map` | workload power, idle SRAM enables and the full-load IR map |
