@@ -189,3 +189,13 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - n/a
      - n/a
      - insertion delay by level, builder options 714 to 641 ps at SS (r17-clock-tree-levels.rst)
+   * - 18
+     - e97736f with scratch trials
+     - clock tree, in memory, no repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - tree designed by level, 522 ps at SS, all port registers within 50 ps (r18-designed-tree-prototype.rst)

@@ -42,7 +42,9 @@ Since run 14 the flow has changed in ways that no routed run has used yet:
 
 The clock tree has a mean insertion delay of 681 ps at SS (run 14, sign-off's parasitics), and
 run 17 measured where it goes. The tree builder's options alone brought it from 714 to 641 ps at
-the tree stage, far from the aim of about 450 ps, so a tree designed by gate level is still to do.
+the tree stage. A prototype that builds the upper levels by script and leaves the local trees to
+the builder reached 522 ps with every port register within 50 ps (run 18, estimated parasitics,
+not legalized), short of the aim of about 450 ps. It is not yet part of the flow.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
