@@ -1,6 +1,7 @@
 // Top-level testbench of xdc against the reference model's case files
 
 module xdc_tb;
+  import fakeram_256x128_log::*;
 
   localparam int STIM_DEPTH = 32768;
   localparam int LINE_DEPTH = 16384;
@@ -172,14 +173,9 @@ module xdc_tb;
   logic [31:0]  random_state;
   string        test_name;
 
-  // Tail SRAM writes and block clock edges, set by the probes at the SRAM pins
+  // Tail SRAM writes and block clock edges, from the log of the SRAM model
   bit           tail_check_on;
   int           tail_index;
-  bit           tail_written [4];
-  logic [7:0]   tail_address [4];
-  logic [127:0] tail_data [4];
-  int           tail_probes = 0;
-  int           block_clock_edges = 0;
   int           block_clock_seen;
   int           last_block_clock;
   int           last_transfer;
@@ -1183,50 +1179,3 @@ module xdc_tb;
   end
 
 endmodule
-
-// Pins of a 256x128 SRAM model for the testbench. The tail SRAMs report their writes, and tail0 counts
-// the edges of the block clock, which drives every SRAM clock pin.
-module xdc_tb_sram_probe (
-  input logic         clk,
-  input logic         ce_in,
-  input logic         we_in,
-  input logic [7:0]   addr_in,
-  input logic [127:0] wd_in
-);
-
-  int bank = -1;
-
-  initial begin
-    string path;
-    path = $sformatf("%m");
-    bank = -1;
-    for (int i = 0; i + 6 < path.len(); i++) begin
-      if (path.substr(i, i + 5) == "u_tail" && path[i + 6] >= "0" && path[i + 6] <= "3") begin
-        bank = int'(path[i + 6]) - int'("0");
-      end
-    end
-    if (bank >= 0) begin
-      xdc_tb.tail_probes |= 1 << bank;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (bank == 0) begin
-      xdc_tb.block_clock_edges++;
-    end
-    if (bank >= 0 && ce_in && we_in) begin
-      xdc_tb.tail_written[bank] = 1'b1;
-      xdc_tb.tail_address[bank] = addr_in;
-      xdc_tb.tail_data[bank] = wd_in;
-    end
-  end
-
-endmodule
-
-bind fakeram_256x128 xdc_tb_sram_probe u_bench_probe (
-  .clk     (clk),
-  .ce_in   (ce_in),
-  .we_in   (we_in),
-  .addr_in (addr_in),
-  .wd_in   (wd_in)
-);

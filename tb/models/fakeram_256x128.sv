@@ -1,4 +1,15 @@
 // Simulation model of fakeram_256x128: a write replaces the word, read data appear after the edge and hold while ce is low
+
+// Log of the tail SRAMs for the top-level testbench, which checks each tail write against the
+// reference model and the edges of the block clock that drives every SRAM clock pin
+package fakeram_256x128_log;
+  int           tail_probes = 0;
+  int           block_clock_edges = 0;
+  bit           tail_written [4];
+  logic [7:0]   tail_address [4];
+  logic [127:0] tail_data [4];
+endpackage
+
 module fakeram_256x128 (
   input  logic         clk,
   input  logic         ce_in,
@@ -16,6 +27,33 @@ module fakeram_256x128 (
         memory[addr_in] <= wd_in;
       end
       rd_out <= memory[addr_in];
+    end
+  end
+
+  // Tail SRAMs are found by their instance names u_tail0 to u_tail3
+  int bank = -1;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    for (int i = 0; i + 6 < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_tail" && path[i + 6] >= "0" && path[i + 6] <= "3") begin
+        bank = int'(path[i + 6]) - int'("0");
+      end
+    end
+    if (bank >= 0) begin
+      fakeram_256x128_log::tail_probes |= 1 << bank;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (bank == 0) begin
+      fakeram_256x128_log::block_clock_edges++;
+    end
+    if (bank >= 0 && ce_in && we_in) begin
+      fakeram_256x128_log::tail_written[bank] = 1'b1;
+      fakeram_256x128_log::tail_address[bank] = addr_in;
+      fakeram_256x128_log::tail_data[bank] = wd_in;
     end
   end
 
