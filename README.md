@@ -63,7 +63,7 @@ not legalized), short of the aim of about 450 ps. It is not yet part of the flow
 The IR and power figures are estimates: the SRAMs have no power model and are counted at the
 specification's 5 and 3 mW. Coverage on the RTL is 99.6% of lines and 99.6% of branches (run 14).
 All 30 mutants of the draw and 20 of 20 control mutants are caught (`signoff run --only mutants`
-at b89ed5d). The two that survived run 14, the write enable of `tail0` stuck at 1 and the busy
+at d517d29). The two that survived run 14, the write enable of `tail0` stuck at 1 and the busy
 flop stuck at 1, are caught by the testbench's check of every tail SRAM write against the model
 and by the idle run's check that the block clock stops one cycle after the last handshake.
 
