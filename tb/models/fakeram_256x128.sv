@@ -1,7 +1,11 @@
 // Simulation model of fakeram_256x128: a write replaces the word, read data appear after the edge and hold while ce is low
 
 // Log of the tail SRAMs for the top-level testbench, which checks each tail write against the
-// reference model and the edges of the block clock that drives every SRAM clock pin
+// reference model and the edges of the block clock that drives every SRAM clock pin. The lint
+// run sees the log without the testbench that reads it, so its warnings are off here.
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off BLKSEQ */
 package fakeram_256x128_log;
   int           tail_probes = 0;
   int           block_clock_edges = 0;
@@ -9,6 +13,9 @@ package fakeram_256x128_log;
   logic [7:0]   tail_address [4];
   logic [127:0] tail_data [4];
 endpackage
+/* verilator lint_on BLKSEQ */
+/* verilator lint_on PROCASSINIT */
+/* verilator lint_on UNUSEDSIGNAL */
 
 module fakeram_256x128 (
   input  logic         clk,
@@ -46,6 +53,7 @@ module fakeram_256x128 (
     end
   end
 
+  /* verilator lint_off BLKSEQ */
   always @(posedge clk) begin
     if (bank == 0) begin
       fakeram_256x128_log::block_clock_edges++;
@@ -56,5 +64,6 @@ module fakeram_256x128 (
       fakeram_256x128_log::tail_data[bank] = wd_in;
     end
   end
+  /* verilator lint_on BLKSEQ */
 
 endmodule
