@@ -67,6 +67,12 @@ at d517d29). The two that survived run 14, the write enable of `tail0` stuck at 
 flop stuck at 1, are caught by the testbench's check of every tail SRAM write against the model
 and by the idle run's check that the block clock stops one cycle after the last handshake.
 
+Known weaknesses and checks not rerun: gate-level simulation (sign-off's gatesim) passed with the
+first version of the tail-write check and was not rerun after its log moved into the SRAM model
+(d517d29); the block clock's stop limit of one cycle has no margin and is checked only in the idle
+run; the chains grouped by clock gate (run 16) and the designed tree (run 18) have not been routed;
+the tree prototype's trunk slew reaches 132 ps at SS and its cells are not yet legally placed.
+
 **RTL freeze** is declared at commit b69be3b, the last change to `rtl/` (the dispatcher's backlog
 counts only valid slots, found by the power run of run 8). Any later RTL change needs a reason from
 a report, a review or a failing test.
