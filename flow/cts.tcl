@@ -194,11 +194,53 @@ if {![info exists ::sram_clock_nets]} {
     estimate_parasitics -placement
   }
 
+  # Port buffers
+  # Every output port is driven through a buffer of its own, so that the block's timing
+  # does not depend on the load outside. The scan outputs come from the chains' last flops.
+  set port_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    incr port_buffers
+    set buffer [odb::dbInst_create $block $port_master port_buffer_$port_buffers]
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set inner [odb::dbNet_create $block port_net_$port_buffers]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    utl::info FLW 713 "Port buffer [$buffer getName] ahead of [$bterm getName]."
+  }
+
   # Port budgets now count from the built tree
   set ::clock_tree_built 1
   source $::env(XDC_FLOW_SDC)
   set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 
+  # Port registers
+  # The builder balances the register groups against each other, which leaves a port
+  # register up to 100 ps from the mean arrival (run 13). Late subtrees are moved up their
+  # delay chains and early registers get delay buffers. We aim at 30 ps against the
+  # limit of 50, because routing and extraction move the offsets from these estimates.
+  source [file join [file dirname [info script]] port_clock.tcl]
+  set ::port_limit 50.0
+  set ::port_aim 30.0
+  set ::clock_delay_prefix port_clkdelay_
+  set port_registers [port_registers]
+  report_port_offsets "Built tree" [port_offsets $port_registers]
+  balance_port_registers $port_registers
   estimate_parasitics -placement
 
   set stage cts_built

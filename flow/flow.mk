@@ -104,8 +104,8 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_KEYS)/place.key
 	$(call flow_built,place)
 
 CTS_KEY = $(call flow_key,cts,cts.odb,place, \
-	$(FLOW_CONFIG_FLOORPLAN) flow/cts.mk flow/cts.tcl flow/connect.tcl flow/stage_report.tcl \
-	constraints/flow.sdc)
+	$(FLOW_CONFIG_FLOORPLAN) flow/cts.mk flow/cts.tcl flow/port_clock.tcl flow/connect.tcl \
+	flow/stage_report.tcl constraints/flow.sdc)
 $(FLOW_KEYS)/cts.key: FORCE | $(FLOW_KEYS)/tools.key $(FLOW_DIR)/place.odb
 	+@$(CTS_KEY)
 
@@ -135,30 +135,39 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb $(FLOW_KEYS)/route.key
 	cp $(ORFS_RESULTS)/5_route.odb $@
 	$(call flow_built,route)
 
-# ECO on the router's database, then detailed route, fill and GDS of its result. These
-# stages run as a flow variant of their own, so that the first route stays as it was. The
-# analysis session extracts and writes a change list, and a second session plays it on the
-# routed database, where nothing has been extracted.
+# ECO on the router's database, then detailed route and fill of its result. These stages
+# run as a flow variant of their own, so that the first route stays as it was. The analysis
+# session extracts and writes a change list, and a second session plays it on the routed
+# database, where nothing has been extracted. With an empty change list the routed database
+# goes on as it is.
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/xdc/eco
 
 # The detailed route here runs flow/notch_edge.tcl too
 ECO_ROUTE_KEY = $(call flow_key,eco_route,eco_route.odb,route, \
-	$(FLOW_CONFIG) flow/eco.tcl flow/eco_changes.tcl flow/eco_apply.tcl flow/connect.tcl \
-	flow/stage_report.tcl flow/notch_edge.tcl constraints/flow.sdc)
+	$(FLOW_CONFIG) flow/eco.tcl flow/port_clock.tcl flow/eco_changes.tcl flow/eco_apply.tcl \
+	flow/connect.tcl flow/stage_report.tcl flow/notch_edge.tcl constraints/flow.sdc)
 $(FLOW_KEYS)/eco_route.key: FORCE | $(FLOW_KEYS)/tools.key $(FLOW_DIR)/route.odb
 	+@$(ECO_ROUTE_KEY)
 
 $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/route.odb $(FLOW_KEYS)/eco_route.key
 	mkdir -p $(ECO_RESULTS)
 	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	rm -f $(FLOW_DIR)/eco/changes.tcl
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_1_eco \
 	  ECO_INPUT=$(abspath $<) ECO_DIR=$(abspath $(FLOW_DIR))/eco
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_1_eco_apply \
-	  ECO_INPUT=$(abspath $<) ECO_DIR=$(abspath $(FLOW_DIR))/eco \
-	  ECO_OUTPUT=$(abspath $(ECO_RESULTS))/5_1_grt.odb
-	$(ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	cp $(ECO_RESULTS)/5_route.odb $@
+	test -s $(FLOW_DIR)/eco/changes.tcl
+	if grep -q '^eco_' $(FLOW_DIR)/eco/changes.tcl; then \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_1_eco_apply \
+	    ECO_INPUT=$(abspath $<) ECO_DIR=$(abspath $(FLOW_DIR))/eco \
+	    ECO_OUTPUT=$(abspath $(ECO_RESULTS))/5_1_grt.odb && \
+	  $(ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  cp $(ECO_RESULTS)/5_route.odb $@; \
+	else \
+	  echo "eco_route: empty change list, the routed database goes on unchanged" && \
+	  cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
+	  cp $< $@; \
+	fi
 	$(call flow_built,eco_route)
 
 # Threshold swaps for slew, setup and hold on the routed result; finishing starts from it
