@@ -62,6 +62,7 @@ power-sources: floorplan
 
 # Whole sign-off: the flow to GDS, the sign-off command and the project's own checks of the
 # final layout. Every check runs, and the target fails at the end if any of them failed.
+# SIGNOFF_ARGS=--record adds the run to runs/signoff.csv.
 SIGNOFF_CHECKS := layout-final reset-four-state scan-shift cell-shares power-ratios idle-sram-enable ir-map
 
 layout-final: final
@@ -69,7 +70,7 @@ layout-final: final
 
 signoff: final
 	@failed=""; \
-	$(SIGNOFF) run signoff/xdc.toml -j $(THREADS) || failed="$$failed signoff"; \
+	$(SIGNOFF) run signoff/xdc.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
