@@ -77,14 +77,19 @@ signoff: final
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 
-# Hand-off views of the final layout (build/handoff): GDS, LEF, Liberty at each corner,
-# netlist, SPEF and SDC. Each corner is written in a session of its own.
+# Hand-off views of the final layout (build/handoff): GDS, database, LEF, Liberty, netlists, SPEF
+# and SDC. Each corner and mode is written in a session of its own, and each Liberty view is timed
+# with sign-off's extraction of its corner, so make signoff must have run first.
 HANDOFF_DIR ?= build/handoff
+HANDOFF_PARASITICS ?= build/signoff/xdc/parasitics
 handoff: final
 	mkdir -p $(HANDOFF_DIR)
-	for corner in slow typical fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=build/flow/final.odb \
-	    HANDOFF_SPEF=build/flow/results/asap7/xdc/eco/6_final.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	for view in slow:SS:func typical:TT:func fast:FF:func slow:SS:shift; do \
+	  IFS=: read corner extraction mode <<< "$$view"; \
+	  spef=$(HANDOFF_PARASITICS)/$$extraction.spef; \
+	  test -s $$spef || { echo "handoff: $$spef missing, run make signoff first"; exit 1; }; \
+	  HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_ODB=build/flow/final.odb HANDOFF_SPEF=$$spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    openroad -no_init -no_splash -threads 4 -exit flow/handoff.tcl || exit 1; \
 	done
 	cp build/flow/final.gds $(HANDOFF_DIR)/xdc.gds

@@ -243,7 +243,11 @@ The table gives the outcome wherever two requests can meet on one address or res
        ports and configuration packets between them
      - Each sees the result of all earlier fragments and commands of the port in stream order.
        A read compares its port with the running context and with the write-back buffer and
-       takes the newest match, else the SRAM word.
+       takes the newest match, else the SRAM word. A fragment uses the ``counter``, ``onu_id``
+       and ``key_slot`` that it finds at its first beat for all of its bytes, also when a context
+       write behind it is handled before its blocks are computed. A context read shows the
+       counter, state and ``tail_bytes`` left by every fragment ahead of it, also when the lines
+       of those fragments have not left yet.
    * - Context SRAM bank
      - A write-back and a read of ports of the same parity in one cycle
      - The write-back goes first. The read waits one cycle, and ``in_ready`` can be low for that
@@ -260,16 +264,26 @@ The table gives the outcome wherever two requests can meet on one address or res
        each pending tail write in each cycle from its fetch to its merge.
    * - Tail SRAM bank
      - A tail write and a tail read of ports of the same parity in one cycle
-     - The write goes first and the read waits one cycle. Only timing is affected.
+     - The write goes first and the read waits one cycle. A write and a read on different banks
+       go ahead in the same cycle. Only timing is affected.
    * - Output FIFO SRAM
      - A line write and a read ahead in one cycle
      - The write goes first. Only timing is affected.
-   * - Keys
+   * - Key of one ONU and slot
      - A key write and fragments that use that key
      - A fragment uses the key as written by the last key write ahead of its first beat in
        stream order, for all of its blocks, also when those blocks are computed after a later
-       key write. A key write does not restart the counter. Key reads and writes pass one
-       pipeline stage one at a time and cannot meet.
+       key write. A key write does not restart the counter. After a write to the slot in use,
+       the next fragment continues at its counter with the new key. A write to the other slot
+       changes no keystream until a fragment carries the key index of that slot, and that
+       fragment restarts the counter of its port at 0. Key reads and writes pass one pipeline
+       stage one at a time and cannot meet.
+   * - Key shared by ports
+     - Fragments of ports whose contexts hold the same ``onu_id``, and key writes to that ONU
+     - Each port takes a new key at its own next fragment in stream order. The ports keep their
+       own counters and key slots, and their keystreams differ because the counter block holds
+       the Port-ID. A context write that changes ``onu_id`` takes effect at the next fragment
+       of its port.
    * - Configuration and data
      - Any command against fragments before and after it
      - The command takes effect at its place in stream order. A PORT_BASE write changes the
@@ -288,11 +302,32 @@ The table gives the outcome wherever two requests can meet on one address or res
        change until all earlier lines have left the egress register, and lines behind it wait
        until then. Bytes held in a tail across the write leave with the new ``out_port``. The
        keystream always uses ``in_port`` as received.
+   * - Port-ID 0xFFFE
+     - A packet with Port-ID 0xFFFE while (0xFFFE - PORT_BASE) modulo 2^16 is below 512
+     - The packet is a configuration packet. The port index that 0xFFFE would map to receives
+       no fragments, but its context can still be written and read. While PORT_BASE is written
+       only as the specification allows, no data or error line has ``out_port`` 0xFFFE.
+   * - Dropped fragments
+     - A fragment dropped for its range, a disabled port, key index 3 or the discarding state,
+       between fragments and commands of other ports
+     - The drop adds one to the counter register of its kind. A range drop changes nothing
+       else. The other drops change only the context of their own port (see Fragments in the
+       specification), and a key index 3 drop on an open port puts its error line at its own
+       place in stream order. Traffic of other ports around a drop is handled as if the drop
+       were not there.
+   * - Configuration errors
+     - A command with an error, between fragments or other commands
+     - Only CONFIG_ERRORS changes. Commands ahead of the error have taken effect, and the words
+       that are ignored change no key, context or register and produce no response. Traffic
+       around the packet is unaffected.
    * - Engines
      - Blocks of different ports in the engine array
      - The order is free inside the array. Keystream is used in load order.
+   * - Egress stream
+     - Lines of different ports, error lines and responses
+     - They leave in the order given under Stream order.
    * - Egress
-     - ``out_ready`` against lines
+     - ``out_ready`` against lines, at any fill of the output FIFO
      - Only timing changes. A line waits in the egress register until it is taken.
    * - Reset and traffic
      - ``rst_n`` low against beats and lines in flight
@@ -301,6 +336,16 @@ The table gives the outcome wherever two requests can meet on one address or res
        tails in flight are lost. From the third cycle ``in_ready`` and ``out_valid`` are low,
        and no transfer takes place until ``in_ready`` rises after the init sequencer. The first
        beat after reset starts a fragment.
+
+For example, port 2 starts at counter 0x18 and receives one-beat fragments of 5, 6 and 2 bytes with
+key index 1, the last with ``in_lf``, and a fragment of port 3 (the same SRAM address in the other
+bank) comes before the last one. The three start at keystream bytes 0x18, 0x1D and 0x23 with any
+gaps between them, and the port is left at counter 0x30.
+
+Ports 2 and 6 use slot 0 of ONU 10, and port 8 uses slot 1 of the same ONU. A key write to slot 0
+of ONU 10 between fragments of all three changes the keystream of ports 2 and 6 from their next
+fragments on, each at its own counter, and leaves port 8 as it was. If the next fragment of port 2
+then carries key index 2, it restarts port 2 at counter 0 with the key of slot 1.
 
 Registers
 =========

@@ -106,25 +106,31 @@ paths between such registers.
 
 The tree builder leaves the port registers up to 100 ps from the mean arrival (run 13), because the
 delay chains that balance the ungated flops and the ingress gate against the engine gates are sized
-from its own latency estimate. The ECO on the routed database (``flow/eco.tcl``) corrects them. A
-late subtree of port registers is moved to a net further up its own delay chain, whose arrival is
-earlier by the shift that brings its port registers nearest the mean at the slow and fast corners,
-and the chain buffers that are left without a load are removed. An early port register gets a
-short chain of ``BUFx4f`` buffers of its own ahead of its clock pin. Only the outermost late
-subtrees move in one pass, and the next pass measures again. The ECO aims at 35 ps, which leaves
-room for the typical corner and for the parasitics of the changed clock nets. In run 14 it moved
-the ingress subtree 67 ps and the two ungated groups about 90 ps earlier, and delayed two engine
-registers.
-The first flops of the scan chains are port registers too, because ``scan_in`` has a budget in
-functional mode. Run 14's ECO looked only at the data ports and left two of them, in engine 1, up to
-84 ps early at SS. The search now includes ``scan_in``.
+from its own latency estimate. The tree stage therefore corrects them as soon as the SDC counts from
+the built tree (``flow/port_clock.tcl``, called from ``flow/cts.tcl``). A late subtree of port
+registers is moved to a net further up its own delay chain, whose arrival is earlier by the shift
+that brings its port registers nearest the mean at the slow and fast corners, and the chain buffers
+that are left without a load are removed. An early port register gets a short chain of ``BUFx4f``
+buffers of its own ahead of its clock pin. Only the outermost late subtrees move in one pass, and the
+next pass measures again. The stage aims at 30 ps with estimated parasitics, which leaves room for
+the typical corner and for routing. The first flops of the scan chains are port registers too,
+because ``scan_in`` has a budget in functional mode. On run 16's placement (run 19's trial) the built
+tree left 11 port registers over 50 ps at SS, the worst 92 ps late. The stage moved four subtrees
+(the two groups of ungated flops about 90 ps earlier, the ingress branch 45 ps and one leaf of the
+block clock 33 ps earlier), delayed four engine registers, and left every port register within
+29 ps of the mean at SS and within 20 ps at TT and FF.
 
-The ECO runs in two sessions. The first extracts the routed database, makes the changes above and
-the repairs, and writes them as a change list. The second plays the list on the router's database,
-in which nothing has been extracted, because extraction rewrites the routed wires and the router
-would then start every net again. A detailed route that kept the untouched wires stopped on a pin
-without an access point twice (run 15), so every signal wire is taken out and routed again from
-the guides.
+The ECO on the routed database (``flow/eco.tcl``) measures again with extracted parasitics. It moves
+the tree in the same way only where a port register lies beyond 40 ps at SS or FF, and repairs slew,
+setup and hold only where setup misses by more than 15 ps or hold by more than 10 ps. Smaller misses
+are left to the threshold swaps that follow (see Timing), which keep the routing. The ECO runs in
+two sessions. The first extracts the routed database, makes the changes and writes them as a change
+list. The second plays the list on the router's database, in which nothing has been extracted,
+because extraction rewrites the routed wires and the router would then start every net again. A
+detailed route that kept the untouched wires stopped on a pin without an access point twice (run
+15), so every signal wire is taken out and routed again from the guides, which takes as long as the
+first detailed route (2 h 40 min in run 15). An empty change list leaves the routed database as it
+is, and the flow goes on to the swaps.
 
 Modes
 -----
@@ -847,8 +853,8 @@ IR drop
 Static IR drop may be 3% at 1.25 times full-load power. Sign-off judges it at full-load power, and
 static drop scales with current. The limit at full load is therefore 3% / 1.25 = 2.4%. This is the
 tightest budget of the block. The estimate at full load is 41 mW of SRAM and about 25 mW of standard
-cells, 66 mW in all. The L (below) holds 14 bump sites, seven of each rail, and each VDD bump feeds
-about 9.4 mW. To keep the drop within budget we spread the SRAMs over the L so that no bump feeds
+cells, 66 mW in all. The bump array over the L (below) gives 21 bump sites, 10 of VDD and 11 of
+VSS, so each VDD bump feeds about 6.6 mW. To keep the drop within budget we spread the SRAMs over the L so that no bump feeds
 more than two of them, use wide M8 and M9 straps, run M5 to M7 straps across the SRAMs, and feed
 each bump pad through all the straps under it. The grid is analysed with estimated power at the
 first placement, before anything else is fixed to it. The IR figure rests on the SRAM power
@@ -902,11 +908,12 @@ tap cells and macros over the L and starts at 52%.
 The macros take 6 x 1,404.5 + 2 x 702.2 + 1,556.1 = 11,387 um^2. The synthesized standard cells of
 run 5 take 13,233 um^2 with each flop counted at the area of its scan flop. Tap cells (one 0.108 um
 cell every 25 um of row) take 0.4% of the L. The L is therefore (13,233 + 11,387) / (0.52 - 0.004)
-= 47,744 um^2, and H = 218.4 um on the 0.27 um row grid, which gives a core box of 273.0 x 218.4 um
-and a notch of 136.5 x 87.5 um. A margin of four rows (1.08 um) rings the core, keeps the edge
-rails and their vias inside the outline and holds the pins, so the outline is 276.5 x 221.7 um with
-its inner corner at (139.3, 133.9) um. The floorplan script repeats this calculation on the
-synthesized netlist, and run 5 measured 52.0% over the 48,187 um^2 L. The first estimate of
+= 47,744 um^2, and H is about 218.4 um. The floorplan script repeats this calculation on the
+synthesized netlist and rounds the core to the site and row grid. For the netlist of run 14
+it gives a core box of 274.374 x 219.510 um and a notch of 137.214 x 87.750 um. A margin of four
+rows (1.08 um) rings the core, keeps the edge rails and their vias inside the outline and holds the
+pins, so the outline is 276.534 x 221.670 um (61,299 um^2) with its inner corner at (139.320,
+133.920) um. Run 5 measured 52.0% over the 48,187 um^2 L. The first estimate of
 8,100 um^2 of cells gave 243.0 x 194.4 um; one engine alone is more than twice the estimate (see
 Size). The die in the DEF is the bounding box. The notch has no rows, a hard placement blockage,
 routing obstructions on M1 to M9 that start on its edges (on M4 and M5, which carry the ingress
@@ -962,21 +969,22 @@ Pins
    * - Left edge, centred on the height of the lower arm
      - clock, reset and test (21 pins)
      - M4
-     - 1.08 um
+     - 1.104 um
    * - Left inner edge of the notch
      - ingress control and header (30 pins)
      - M4
-     - 1.08 um
+     - 1.104 um
    * - Lower inner edge of the notch
      - ``in_data`` (64 pins)
      - M5
-     - 1.08 um
+     - 1.104 um
    * - Bottom edge, centred on the arm boundary
      - egress (282 pins)
      - M5
      - 0.144 um, spread over about 45 um
 
-Pins are kept clear of the power straps.
+The planned spacing of 1.08 um is rounded up to whole routing tracks (1.104 um). Pins are kept
+clear of the power straps.
 
 Power grid
 ----------
@@ -984,7 +992,7 @@ Power grid
 The grid has M1 and M2 followpins, M5, M6 and M7 straps over the whole L, and M8 and M9 straps
 aligned to the bump array of the chip. The bumps sit on a 50 um pitch from (25, 25) um, VDD and VSS
 in a checkerboard, each on a 20 um landing pad. This is an assumption that the integration notes
-state. The M8 and M9 straps are 1.6 um wide on a 10 um pitch, with the nets alternating every 5 um.
+state. The M8 and M9 straps are 2.0 um wide on a 10 um pitch, with the nets alternating every 5 um.
 A 20 um pad then covers two straps of each net on both layers, whichever rail the bump carries. The
 M9 straps under each pad are the feed points. The supply pins of the SRAMs are M4 bars, reached from
 the M5 straps that cross them.
@@ -1042,6 +1050,10 @@ than about 80 um (the load bus, the keystream bus and the line bus) has a regist
 is the default threshold, SLVT is kept under 25% of cells against the limit of 32%, and RVT recovers
 leakage off the critical paths. At the trial netlist, placed timing at the slow corner with scan
 flops, gates, the derate and the uncertainty must be within 50 ps of the period.
+
+Every output port is driven through a buffer of its own, so that the block's timing does not
+depend on the load outside. The flow's port buffering misses the scan outputs, which are stitched
+later, so the tree stage adds their buffers.
 
 The flow repairs slew at the slow corner only. Some long scan-enable nets have more slew at the fast
 corner, where the kit's tables give up to 333 ps against Liberty's 320 ps (run 13). The last ECO

@@ -45,7 +45,7 @@ FLOW_TOOLS = $(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HOME)/util \
 
 # Variables set on the command line reach the flow's own make as well, so each of them counts
 # as a setting, except those counted already and those that only name places and tools.
-FLOW_KEY_IGNORED = FLOW_DIR FLOW_HOME THREADS NUM_CORES FLOW_DONT_USE PYTHON SIGNOFF SIGNOFF_ARGS HANDOFF_DIR \
+FLOW_KEY_IGNORED = FLOW_DIR FLOW_HOME THREADS NUM_CORES FLOW_DONT_USE PYTHON SIGNOFF SIGNOFF_ARGS HANDOFF_DIR HANDOFF_PARASITICS \
 	CHECK_% SCAN_CHAINS POWER_%
 FLOW_OVERRIDES = $(foreach name,$(filter-out $(FLOW_KEY_IGNORED),$(.VARIABLES)), \
 	$(if $(filter command line,$(origin $(name))),$(name)))
