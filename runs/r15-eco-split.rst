@@ -57,8 +57,72 @@ are open (27 and 38 minutes), so keeping the wires saved less than half of the r
 where it worked. ``flow/eco_apply.tcl`` now takes out every signal wire, as run 14 did, and the
 detailed route works from the guides (attempt 15c, started from the same change list).
 
-Run 15 did not reach a whole sign-off run in this session, so the baseline stays run 14's:
-every check passes except one item of ``clocks``, which ``signoff/pending`` lists.
+Attempt 15c routed. The detailed route took 2 h 40 min on 8 threads and peaked at 41.0 GB, with
+5 violations left after the iterations that clear them by rip-up and none at the end:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 0 net violations.
+   Elapsed time: 2:39:38[h:]min:sec. CPU time: user 66081.90 sys 1420.64 (704%). Peak memory: 40984608KB.
+
+Its database was placed as the ``eco_route`` stage of the build folder and its stage key adopted
+for the inputs of df5cd8b with the ``flow/eco_apply.tcl`` of ea8f2d6, because it had been routed by
+hand outside make. ``make final`` then ran only the threshold swaps, the fill, the final report and
+the GDS. The swaps changed 147 cells: one driver for slew, then 76 to a faster and 76 to a slower
+threshold (some cells twice). The session's timer reads -6,782 ps of setup after the swaps, which
+is an artefact of ``replace_cell`` in a session with two corners: the final report, in a fresh
+session, reads +2.3 ps at SS and +8.0 ps of hold at FF.
+
+The whole sign-off run, with ``--record``, gives SIGNOFF PASS with nothing pending. It ran from the
+commit 04a64b9, whose testbench and sign-off configuration equal those of the layout's flow apart
+from the emptied pending list, on this layout. Its figures are in ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   clocks pass port_skew/func/SS/clk | 0.030738 ns (at most 0.05), g_engine[1].u_engine.mid_sum_q[1][2]$_DFFE_PP_/CLK at 0.6517, mean 0.6825; 0 of 487 port registers over
+   clocks pass slew/func/TT | 40.026 ps (at most 60), reset_stage1_q$_DFF_P_/CLK; 0 of 14418 pins over
+   ir pass drop/VDD | 1.8121 % (at most 2.4), 12.7 mV at u_context.u_key0.u_macro (9.44, 177.984)
+   SIGNOFF PASS xdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table:: Sign-off slack (ps) and port registers
+   :header-rows: 1
+
+   * - Item
+     - Run 14
+     - Run 15
+   * - Setup, func, SS / TT / FF
+     - +7.3 / +149.0 / +214.8
+     - +9.6 / +149.5 / +216.4
+   * - Hold, func, SS / TT / FF
+     - +8.0 / +8.9 / +7.1
+     - +9.6 / +10.5 / +4.9
+   * - Setup, shift, SS / TT / FF
+     - +4,459 / +4,626 / +4,709
+     - +4,460 / +4,626 / +4,710
+   * - Worst port register from the mean, SS / TT / FF
+     - 83.7 / 61.7 / under 50
+     - 30.7 / 24.9 / 22.4
+   * - Port registers over 50 ps
+     - 2 / 2 / 0
+     - 0 / 0 / 0
+   * - Worst clock-pin slew, TT
+     - n/a
+     - 40.0
+   * - IR drop, VDD / VSS (%)
+     - 1.81 / 1.68
+     - 1.81 / 1.68
+   * - Standard-cell area (um2)
+     - 15,214.9
+     - 15,216.0
+   * - Verdict
+     - one item of clocks open
+     - SIGNOFF PASS
+
+The worst hold slack, +4.9 ps at FF in both modes, is on ``scan_in[2]`` into the first flop of
+chain 2, which the ECO delayed with buffers of its own to bring it to the mean. The project's own checks of
+the final layout (``make layout-final`` and the others that ``make signoff`` runs) were not run on
+this database, because the clean run of the new flow was placing and routing beside it. This is a
+baseline from a flow assembled by hand, not a ``make signoff`` from a clean checkout.
 
 The ECO's analysis ran by hand on 4 threads, outside make, with the flow variant ``ecoinc``;
 ``make eco`` runs the same two scripts on 8 threads.

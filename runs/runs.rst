@@ -161,14 +161,14 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
    * - 15
      - df5cd8b, ea8f2d6
      - ECO on run 13's routed database in two sessions; detailed route stopped twice (DRT-1231),
-       third attempt with every wire taken out
-     - +5.5 (ECO session)
+       third attempt with every wire taken out routed; whole sign-off run
+     - +9.6 (sign-off)
      - 0
-     - +9.1 (SS), +8.0 (FF)
+     - +9.6 (SS), +4.9 (FF)
      - n/a
-     - n/a
+     - 0 (router), 0 (sign-off's deck)
      - 15,216
-     - change list and incremental route (r15-eco-split.rst)
+     - SIGNOFF PASS, nothing pending; change list and incremental route (r15-eco-split.rst)
    * - 16
      - e97736f
      - clock tree and its repair, 4 threads

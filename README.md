@@ -15,26 +15,23 @@ light grey.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run on run 14 (`signoff run signoff/xdc.toml
---record`, build/signoff-r14) passes every check except one item of `clocks`: two port registers,
-the first flops of scan chains 1 and 2 in engine 1, sit 83.7 and 81.7 ps before the mean clock
-arrival at SS (61.7 ps at TT), against 50 ps; the second figure is from the project's own trace of
-the same clock tree, since sign-off names only the worst register. That item stands in `signoff/pending`. Setup, hold,
-slew, DRC, LVS, IR drop, power, equivalence, gate-level simulation and the project's own checks of
-the final layout pass.
+Run 15 gives **SIGNOFF PASS** with nothing pending (`signoff run signoff/xdc.toml --record`,
+build/signoff-r15, figures in `runs/signoff.csv`). It is run 13's routed database with the
+scripted ECO, whose port search now includes `scan_in`, routed again with every signal wire taken
+out, then the threshold swaps, fill and GDS. All 487 port registers lie within 31 ps of the mean
+clock arrival at SS, 25 ps at TT and 23 ps at FF. The layout was assembled by hand from stages of
+the earlier flow (run 15 record), and the project's own checks of the final layout were not run on
+it, so it is a baseline and not yet a `make signoff` from a clean checkout.
 
-Run 14 is the first routed pass (run 13: the designed L floorplan, scan chains, clock tree, global
-and detailed route) followed by the scripted ECO on its routed database. Its port search started
-from the data ports only, so it missed the two flops behind `scan_in`. Run 15 routes the ECO that
-includes them (it brings all 487 port registers within 35 ps of the mean in its own session), but
-its first two detailed routes, which kept the wires that the ECO had not touched, stopped on a pin
-without an access point (DRT-1231). The third, with every wire taken out as in run 14, had not
-finished when this status was written, so no whole sign-off run exists for it yet.
-
-Since run 14 the flow has changed in ways that no routed run has used yet:
+The flow has changed since, and run 19 is the first `make signoff` of the new flow from a clean
+checkout with an empty build folder:
 
 - The scan chains are grouped by clock gate (run 16). After the tree and its repair, hold repair
   added 3,656 buffers against 14,381 with the chains stitched by location.
+- The clock tree stage brings the port registers to the mean arrival (run 19: 11 over 50 ps and
+  the worst 92 ps late before it, all within 30 ps after it, estimated parasitics), so the ECO on the routed
+  database acts only on what the threshold swaps cannot mend. An empty change list skips the
+  second detailed route, which took 2 h 40 min in run 15.
 - The ECO runs in two sessions: one with extraction writes a change list, and one on the router's
   database plays it (run 15).
 - Each flow stage is keyed on the content of its inputs, so a restored `build/` is reused in a new
@@ -44,18 +41,18 @@ The clock tree has a mean insertion delay of 681 ps at SS (run 14, sign-off's pa
 run 17 measured where it goes. The tree builder's options alone brought it from 714 to 641 ps at
 the tree stage. A prototype that builds the upper levels by script and leaves the local trees to
 the builder reached 522 ps with every port register within 50 ps (run 18, estimated parasitics,
-not legalized), short of the aim of about 450 ps. It is not yet part of the flow.
+not legalized), short of the aim of about 450 ps. It is not part of the flow.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | routed, sign-off's slack check: setup +7.3 ps at SS (+149.0 TT, +214.8 FF), hold +8.0 / +8.9 / +7.1 ps at SS / TT / FF in func and shift; shift setup +4,459 ps (met) | run 14, a86e10a |
-| Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by sign-off (sdc, constrained); port registers within 50 ps of the mean arrival: 485 of 487 at SS and TT, all at FF; the two first scan flops of engine 1 at -83.7 ps SS and -61.7 ps TT (open) | run 14, a86e10a |
+| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | routed, sign-off's slack check: setup +9.6 ps at SS (+149.5 TT, +216.4 FF), hold +9.6 / +10.5 / +4.9 ps at SS / TT / FF in func and shift; shift setup +4,460 ps (met) | run 15, df5cd8b and ea8f2d6 |
+| Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by sign-off (sdc, constrained); all 487 port registers within 50 ps of the mean arrival, worst 30.7 / 24.9 / 22.4 ps at SS / TT / FF (met) | run 15, df5cd8b and ea8f2d6 |
 | Starting utilization | 52% | 52.0% of the 48,187 um2 L at the floorplan (met); routed standard cells and macros take 55.2% of the L (26,602 um2 from sign-off's areas, taps not counted) | run 5, 0ae58e6; run 14, a86e10a |
 | SLVT share | at most 32% of cells | 0.72% of standard cells on the routed database (met) | run 14, a86e10a |
 | Flops behind clock gates | at least 92% | 99.97% (14,413 of 14,418) on the routed database (met) | run 14, a86e10a |
 | Idle and quarter-load power | 15% and 40% of full load | 1.2% and 27.9% of full load, standard cells with the routed netlist's activity and extracted parasitics at TT (idle 0.43 mW, quarter 10.38 mW, full 37.25 mW; met) | run 14, a86e10a |
 | SRAM enables in the idle run | none | none in the idle window of the routed netlist (met) | run 14, a86e10a |
-| Static IR drop at full load | 2.4% (3% at 1.25 times the power) | sign-off's ir check 1.81% (met, estimate); own full-load map 1.17% VDD, 1.15% VSS | run 14, a86e10a |
+| Static IR drop at full load | 2.4% (3% at 1.25 times the power) | sign-off's ir check 1.81% VDD, 1.68% VSS (run 15, met, estimate); own full-load map 1.17% VDD, 1.15% VSS (run 14) | runs 14 and 15 |
 | Fragment in to line out | 32 cycles | 30 cycles (`FIGURE latency_cycles`, RTL and gate-level bench in sign-off; met) | run 14, a86e10a |
 | Throughput, 48-byte fragments | 49.77 Gb/s | 52.30 Gb/s (`FIGURE saturation_gbps`; met) | run 14, a86e10a |
 | Size | about 50,000 instances, ceiling 100,000 | 93,135 synthesized cells (sign-off's size check, met); 110,973 routed standard cells (15,215 um2) with about 15,000 hold buffers | run 14, a86e10a |
@@ -67,11 +64,13 @@ at d517d29). The two that survived run 14, the write enable of `tail0` stuck at 
 flop stuck at 1, are caught by the testbench's check of every tail SRAM write against the model
 and by the idle run's check that the block clock stops one cycle after the last handshake.
 
-Known weaknesses and checks not rerun: gate-level simulation (sign-off's gatesim) passed with the
-first version of the tail-write check and was not rerun after its log moved into the SRAM model
-(d517d29); the block clock's stop limit of one cycle has no margin and is checked only in the idle
-run; the chains grouped by clock gate (run 16) and the designed tree (run 18) have not been routed;
-the tree prototype's trunk slew reaches 132 ps at SS and its cells are not yet legally placed.
+Known weaknesses and checks not rerun: the block clock's stop limit of one cycle has no margin and
+is checked only in the idle run; the designed tree (run 18) has not been routed, its trunk slew
+reaches 132 ps at SS and its cells are not legally placed; after `replace_cell` the threshold-swap
+session's timer reads nonsense (-6,782 ps of setup in run 15), so the swap loop stops on a wrong
+figure, although a fresh session reads +2.3 ps; the hand-off SDC copies pick their reference register
+at SS alone. Gate-level simulation passed again in run 15's sign-off run, with the tail log in the
+SRAM model.
 
 **RTL freeze** is declared at commit b69be3b, the last change to `rtl/` (the dispatcher's backlog
 counts only valid slots, found by the power run of run 8). Any later RTL change needs a reason from
@@ -88,12 +87,12 @@ floorplan and scan targets with `scripts/check_layout.py`.
 |---|---|
 | `make test` | the continuous-integration checks above, about 20 minutes on 8 threads |
 | `make signoff` | the flow to GDS, `signoff run signoff/xdc.toml` and every own check below on the final layout; fails if any of them fails |
-| `make handoff` | GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF and SDC in `build/handoff` |
+| `make handoff` | after `make signoff`: GDS, database, LEF, Liberty and SPEF for the slow, typical and fast corners, netlists with and without physical cells, and the SDC of each mode in `build/handoff` |
 | `make bench` | the eleven testbench runs in Verilator |
 | `make engine-test`, `frontend-test`, `backend-test` | unit benches |
 | `make model` | the two Murphi models (needs Debian's `rumur`; not run in CI) |
 | `make cases` | regenerates `tests/cases` from the Python reference model |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, each saving its database in `build/flow/`; `eco` is the scripted ECO on the routed database (`flow/eco.tcl` writes a change list, `flow/eco_apply.tcl` plays it on the router's database, then the flow's detailed route and `flow/eco_swap.tcl`), and `final` finishes its result |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, each saving its database in `build/flow/`; `eco` is the scripted ECO on the routed database (`flow/eco.tcl` writes a change list, and if it is not empty `flow/eco_apply.tcl` plays it on the router's database and the flow routes again; then `flow/eco_swap.tcl`), and `final` finishes its result |
 | `make adopt-keys` | records the stage keys for a `build/flow/` whose databases are trusted as built from the current inputs (each stage reruns only when the content of its inputs changes) |
 | `scripts/clock_tree.sh DATABASE [SPEF_SS SPEF_TT SPEF_FF]` | insertion delay, skew, clock-pin slew and port registers against the mean at SS, TT and FF, and the latency of each gate level |
 | `make ir`, `make power-sources` | early static IR at placement, and sign-off's bump feed points |
