@@ -68,12 +68,23 @@ SIGNOFF_CHECKS := layout-final reset-four-state scan-shift cell-shares power-rat
 layout-final: final
 	openroad -python -no_splash -exit scripts/check_layout.py build/flow/floorplan.odb build/flow/final.odb
 
+# The own checks run beside the sign-off command, each into a log of its own that is printed
+# once both have finished.
 signoff: final
-	@failed=""; \
+	@mkdir -p build/checks/logs; \
+	rm -f build/checks/logs/*.log build/checks/logs/failed; \
+	( for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check > build/checks/logs/$$check.log 2>&1 || \
+	      echo $$check >> build/checks/logs/failed; \
+	  done ) & checks=$$!; \
+	failed=""; \
 	$(SIGNOFF) run signoff/xdc.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	wait $$checks || failed="$$failed checks"; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  echo "== $$check"; \
+	  cat build/checks/logs/$$check.log || failed="$$failed $$check"; \
 	done; \
+	if [ -f build/checks/logs/failed ]; then failed="$$failed $$(cat build/checks/logs/failed | tr '\n' ' ')"; fi; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed"
 

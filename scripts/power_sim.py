@@ -140,6 +140,10 @@ def write_window(head, whole, path, test):
         sys.exit(f"the two dumps of {test} do not nest")
     tree = {}
     for (scope, net), (_, high, toggles) in whole_nets.items():
+        # Verilator writes each package of the testbench as a top scope of its own, which
+        # OpenSTA's reader rejects, so only the bench's top is kept
+        if scope[0] != "xdc_power":
+            continue
         high -= head_nets[(scope, net)][1]
         toggles -= head_nets[(scope, net)][2]
         tree.setdefault(scope, []).append(f"({net} (T0 {duration - high}) (T1 {high}) (TC {toggles}))")

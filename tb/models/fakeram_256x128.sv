@@ -37,7 +37,9 @@ module fakeram_256x128 (
     end
   end
 
-  // Tail SRAMs are found by their instance names u_tail0 to u_tail3
+  // Tail SRAMs are found by their instance names u_tail0 to u_tail3. Icarus takes no
+  // package-qualified name on the left of an assignment, so the log is imported.
+  import fakeram_256x128_log::*;
   int bank = -1;
 
   initial begin
@@ -49,19 +51,19 @@ module fakeram_256x128 (
       end
     end
     if (bank >= 0) begin
-      fakeram_256x128_log::tail_probes |= 1 << bank;
+      tail_probes |= 1 << bank;
     end
   end
 
   /* verilator lint_off BLKSEQ */
   always @(posedge clk) begin
     if (bank == 0) begin
-      fakeram_256x128_log::block_clock_edges++;
+      block_clock_edges++;
     end
     if (bank >= 0 && ce_in && we_in) begin
-      fakeram_256x128_log::tail_written[bank] = 1'b1;
-      fakeram_256x128_log::tail_address[bank] = addr_in;
-      fakeram_256x128_log::tail_data[bank] = wd_in;
+      tail_written[bank] = 1'b1;
+      tail_address[bank] = addr_in;
+      tail_data[bank] = wd_in;
     end
   end
   /* verilator lint_on BLKSEQ */
