@@ -370,3 +370,36 @@ last column names the check that now covers it.
      - The ECO is split. A session with extraction writes a change list, and a second session, in
        which nothing is extracted, plays it on the router's database.
      - run 15
+   * - I6
+     - The port registers were brought to the mean arrival only by the ECO on the routed database,
+       and the router cannot keep its wires around the change (run 15), so ``make signoff`` held
+       two full detailed routes of 2 h 40 min each.
+     - Major
+     - The clock tree stage balances the port registers with estimated parasitics. The ECO acts
+       only beyond what threshold swaps can mend, and an empty change list skips the second route.
+     - port registers at the tree stage (run 19), sign-off's port skew
+   * - I7
+     - The hand-off timed all three Liberty views with one SPEF, its abstract obstructed the notch
+       on every layer, so the FEC decoder could not be placed there, and its library list named a
+       release of the INVBUF library that the kit does not ship.
+     - Major
+     - Each view is timed with sign-off's extraction of its corner, the abstract's obstructions
+       are cut back to the L, and each library is the platform's first release.
+     - ``make handoff`` on run 15
+   * - I8
+     - Bringing an early port register to the mean delays its clock, and with a minimum input
+       delay of 0 ps that comes straight off the hold slack of its input. In run 15 the worst hold
+       slack, +4.9 ps at FF, is ``scan_in[2]`` into the first flop of chain 2, which the ECO had
+       delayed.
+     - Minor
+     - Hold repair after the tree stage's balancing sees these paths. No further fix while sign-off
+       passes.
+     - sign-off's hold at FF
+   * - I9
+     - Hold repair at global route routes each new buffer incrementally. Once a reroute left
+       overflow that it could not clear, every later update searched the nets around it, and the
+       step slowed to one buffer every two minutes (run 19, over 90 minutes in the step).
+     - Major
+     - Global route repairs setup only. Hold is repaired at the tree stage and, after detailed
+       routing, by the threshold swaps or the ECO.
+     - run 19's global route trial

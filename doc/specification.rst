@@ -102,7 +102,10 @@ arrival, and setup and hold are repaired at the slow and fast corners with 10 ps
 run 9 the mean arrival at the registers is 807 ps at the slow corner and 501 ps at the fast
 corner. The long tree makes the 5% derate expensive: two registers whose branches part near the
 root see up to 80 ps of pessimism, and hold repair added about 14,100 buffers, mostly on scan
-paths between such registers.
+paths between such registers. With the chains grouped by clock gate it adds about 3,600 (runs 16
+and 19). Global route then repairs setup only. Its hold repair routes each new buffer at once, and
+in run 19 it slowed to one buffer every two minutes once a reroute had left overflow behind, so hold
+is left to the tree stage and, after detailed routing, to the threshold swaps or the ECO.
 
 The tree builder leaves the port registers up to 100 ps from the mean arrival (run 13), because the
 delay chains that balance the ungated flops and the ingress gate against the engine gates are sized

@@ -116,7 +116,7 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(FLOW_KEYS)/cts.key
 	$(call flow_built,cts)
 
 GRT_KEY = $(call flow_key,grt,grt.odb,cts, \
-	$(FLOW_CONFIG) flow/groute.tcl flow/connect.tcl flow/stage_report.tcl)
+	$(FLOW_CONFIG) flow/groute.tcl flow/groute_repair.tcl flow/connect.tcl flow/stage_report.tcl)
 $(FLOW_KEYS)/grt.key: FORCE | $(FLOW_KEYS)/tools.key $(FLOW_DIR)/cts.odb
 	+@$(GRT_KEY)
 

@@ -1,6 +1,7 @@
 # Routing and final-report settings for xdc
 
 # Global route
+export PRE_GLOBAL_ROUTE_TCL = $(XDC_ROOT)/flow/groute_repair.tcl
 export POST_GLOBAL_ROUTE_TCL = $(XDC_ROOT)/flow/groute.tcl
 
 # Detailed route

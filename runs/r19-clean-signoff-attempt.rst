@@ -1,0 +1,83 @@
+=====================================================
+Run 19: port registers balanced at the tree stage
+=====================================================
+
+Run 19 is the first ``make signoff`` of the new flow from a clean checkout (commit 04a64b9) with an
+empty build folder, on 8 threads: scan chains grouped by clock gate (run 16), the port registers
+brought to the mean arrival at the tree stage, and the ECO on the routed database acting only on
+what the threshold swaps cannot mend. The aim was one detailed route instead of two, so that
+``make signoff`` fits in about five hours.
+
+Tree stage
+==========
+
+``flow/port_clock.tcl`` holds the ECO's procedures for the port registers, and ``flow/cts.tcl``
+now calls them once the SDC counts from the built tree. The stage also gives the scan outputs their
+port buffers, which the ECO used to add. The same stage on run 16's placement (4 threads) gave
+exactly the same result as the clean run.
+
+.. code-block:: text
+
+   [INFO FLW-0750] Built tree, slow corner: port registers up to 92.3 ps from the mean (reset_stage1_q$_DFF_P_), 11 over 50 ps.
+   [INFO FLW-0752] Clock balance: clkbuf_regs_2_clk and 3 port registers moved to delaynet_140_clk, 94.4 ps earlier at the slow corner, worst offset 18.3 ps.
+   [INFO FLW-0752] Clock balance: clkbuf_1_1__f_core_clk and 186 port registers moved to delaynet_158_clk, 44.7 ps earlier at the slow corner, worst offset 21.8 ps.
+   [INFO FLW-0750] Clock balance pass 3, slow corner: port registers up to 29.8 ps from the mean (u_collect.ks_q\[0\]\[137\]$_DFFE_PP_), 0 over 50 ps.
+   [INFO FLW-0750] Clock balance pass 3, fast corner: port registers up to 18.7 ps from the mean (u_ingress.mid_fragment_q$_SDFFE_PP0P_), 0 over 50 ps.
+   [INFO FLW-0720] cts slow setup worst slack      0.7 ps  tns        0.0 ps
+   [INFO FLW-0720] cts fast hold  worst slack      7.2 ps  tns        0.0 ps
+
+``scripts/clock_tree.sh`` on the tree stage's database (estimated parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 16 (no balancing)
+     - Run 19
+   * - Mean insertion delay, SS / TT / FF (ps)
+     - 706.2 / 518.7 / 413.4
+     - 703.8 / 516.9 / 411.9
+   * - Skew, SS / TT / FF (ps)
+     - 165.4 / 128.6 / 108.5
+     - 142.3 / 102.8 / 79.9
+   * - Port registers over 50 ps, SS / TT / FF
+     - 11 / 8 / 6
+     - 0 / 0 / 0
+   * - Worst port register from the mean, SS / TT / FF (ps)
+     - +92.3 / +74.2 / +64.5
+     - +29.0 / +20.2 / +18.2
+   * - Worst register clock-pin slew, SS / TT / FF (ps)
+     - 66.2 / 58.5 / 55.6
+     - 66.2 / 58.5 / 55.6
+   * - Hold buffers after the tree stage's repair
+     - 3,656
+     - 3,615
+   * - Standard cells after the tree stage
+     - 98,060
+     - 98,022
+
+The mean insertion delay stays about 700 ps at SS, against the aim of about 450 ps. Sign-off's clock
+slew limit is 60 ps at TT, and the worst pin here is 58.5 ps with estimated parasitics (run 15's
+final layout: 40.0 ps with extraction).
+
+Global route
+============
+
+Synthesis to the end of the tree stage took 30 minutes. Global route then stalled in hold repair.
+Setup repair finished, and hold repair started with 221 endpoints under the 10 ps margin and
+-10.0 ps of worst slack. It slowed to about one buffer every two minutes: 45 buffers by 21:58 and
+64 by 22:39, 1 h 35 min into the step, with the worst slack at +4.3 ps and still under the margin. In run 13 the same
+step inserted 1,236 hold buffers in under 15 minutes. A stack sample showed the time in the global
+router's search for nets near an overflow (``FastRouteCore::getCongestionNets``), which runs on
+every incremental update once a reroute leaves overflow that it cannot clear.
+
+With detailed routing at 2 h 40 min still ahead, the run could not finish within the session, and
+it was stopped in global route. No routed result or sign-off exists for run 19.
+
+Fix
+===
+
+Hold is now repaired at the tree stage, with placement parasitics, and after detailed routing by
+the threshold swaps or the ECO. The global route stage repairs setup only
+(``flow/groute_repair.tcl``, run before the flow's global route script). See the run table for the
+global route trial that followed.
