@@ -119,10 +119,48 @@ from the emptied pending list, on this layout. Its figures are in ``runs/signoff
      - SIGNOFF PASS
 
 The worst hold slack, +4.9 ps at FF in both modes, is on ``scan_in[2]`` into the first flop of
-chain 2, which the ECO delayed with buffers of its own to bring it to the mean. The project's own checks of
-the final layout (``make layout-final`` and the others that ``make signoff`` runs) were not run on
-this database, because the clean run of the new flow was placing and routing beside it. This is a
-baseline from a flow assembled by hand, not a ``make signoff`` from a clean checkout.
+chain 2, which the ECO delayed with buffers of its own to bring it to the mean.
+
+The project's own checks of the final layout, the ones that ``make signoff`` runs beside the sign-off
+command, were then run on this database. Two failed at first, because neither had run since the
+testbench's tail log moved into a package in the SRAM model (d517d29):
+
+.. code-block:: text
+
+   RESET FOUR STATE ERROR: iverilog failed:
+   /work/main/tb/models/fakeram_256x128.sv:52: syntax error
+   [ERROR STA-0169] build/power/idle.saif line 625,
+
+Icarus takes no package-qualified name on the left of an assignment, so the model now imports the
+package. Verilator writes the package as a top scope of its own in the SAIF file, which OpenSTA's
+reader rejects, so the workload script keeps only the bench's top scope. The SAIF rule of
+``scripts/power.mk`` also did not count the script's key, so a changed script left old SAIF files in
+place; it does now. After these fixes every own check passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 15
+   * - Scan shift
+     - pass, 8 chains of 1,802 or 1,803 flops, 14,418 flops
+   * - Four-state reset
+     - pass, ``in_ready`` high 259 cycles after the release
+   * - Cell shares
+     - pass, SLVT 0.72% of cells, 99.97% of flops behind clock gates
+   * - Workload power (standard cells, TT, extracted)
+     - idle 0.43 mW, quarter load 10.39 mW, full load 37.26 mW; 1.2% and 27.9% of full load
+   * - Clock tree power at full load
+     - 7.91 mW of the standard cells' 37.26 mW (the report's Clock group)
+   * - SRAM enables in the idle window
+     - none
+   * - Full-load IR map
+     - 1.17% VDD, 1.15% VSS
+   * - Layout check
+     - pass
+
+The power and IR figures rest on the SRAM power estimates and are estimates. This is a baseline
+from a flow assembled by hand, not a ``make signoff`` from a clean checkout.
 
 The ECO's analysis ran by hand on 4 threads, outside make, with the flow variant ``ecoinc``;
 ``make eco`` runs the same two scripts on 8 threads.

@@ -199,3 +199,14 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - n/a
      - n/a
      - tree designed by level, 522 ps at SS, all port registers within 50 ps (r18-designed-tree-prototype.rst)
+   * - 19
+     - 04a64b9
+     - ``make signoff`` from a clean checkout; stopped in global route, where hold repair had
+       slowed to one buffer every two minutes
+     - +0.7 (tree stage)
+     - 0
+     - +15.8 (SS), +7.2 (FF), tree stage
+     - n/a
+     - n/a
+     - 14,267 (tree stage)
+     - port registers balanced at the tree stage, 0 over 50 ps (r19-clean-signoff-attempt.rst)

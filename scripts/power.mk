@@ -45,8 +45,9 @@ $(POWER_DIR)/obj/xdc_power: $(POWER_DIR)/netlist.v $(POWER_DIR)/cells.v $(POWER_
 	$(PYTHON) scripts/power_sim.py --directory $(POWER_DIR) build --netlist $(POWER_DIR)/netlist.v \
 	  --cells $(POWER_DIR)/cells.v --srams $(POWER_SRAMS) --threads $(POWER_THREADS)
 
-# Activity of each workload over its window
-$(POWER_DIR)/%.saif: $(POWER_DIR)/obj/xdc_power
+# Activity of each workload over its window. The window is cut by the script, so its key counts
+# even when the simulation itself is up to date.
+$(POWER_DIR)/%.saif: $(POWER_DIR)/obj/xdc_power $(POWER_DIR)/keys/simulation.key
 	$(PYTHON) scripts/power_sim.py --directory $(POWER_DIR) run --test $*
 
 power-ratios: $(POWER_DIR)/idle.saif $(POWER_DIR)/quarter_load.saif $(POWER_DIR)/full_load.saif

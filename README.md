@@ -6,9 +6,9 @@ decrypts the payload with AES-128 counter-mode keystream from six iterative engi
 plaintext into 256-bit lines for the packet buffer. It is one flat level, `xdc`, in ASAP7 at
 1.0 GHz, with nine SRAMs.
 
-![Run 14, final layout](runs/r14-final.png)
+![Run 15, final layout](runs/r15-final.png)
 
-The picture is the final layout of run 14: engines in orange, front end in blue, dispatcher in
+The picture is the final layout of run 15: engines in orange, front end in blue, dispatcher in
 light blue, payload queue, collector and aligner in green, coalescer in purple, output FIFO in red,
 SRAMs dark grey, and the notch for the FEC decoder in black. Clock, scan, repair and fill cells are
 light grey.
@@ -19,12 +19,13 @@ Run 15 gives **SIGNOFF PASS** with nothing pending (`signoff run signoff/xdc.tom
 build/signoff-r15, figures in `runs/signoff.csv`). It is run 13's routed database with the
 scripted ECO, whose port search now includes `scan_in`, routed again with every signal wire taken
 out, then the threshold swaps, fill and GDS. All 487 port registers lie within 31 ps of the mean
-clock arrival at SS, 25 ps at TT and 23 ps at FF. The layout was assembled by hand from stages of
-the earlier flow (run 15 record), and the project's own checks of the final layout were not run on
-it, so it is a baseline and not yet a `make signoff` from a clean checkout.
+clock arrival at SS, 25 ps at TT and 23 ps at FF. The project's own checks of the final layout
+pass on it too. The layout was assembled by hand from stages of the earlier flow (run 15 record),
+so it is a baseline and not yet a `make signoff` from a clean checkout.
 
-The flow has changed since, and run 19 is the first `make signoff` of the new flow from a clean
-checkout with an empty build folder:
+The flow has changed since. Run 19, the first `make signoff` of the new flow from a clean checkout
+with an empty build folder, was stopped in global route, where hold repair had slowed to one buffer
+every two minutes (run 19 record). Global route now repairs setup only. The changes:
 
 - The scan chains are grouped by clock gate (run 16). After the tree and its repair, hold repair
   added 3,656 buffers against 14,381 with the chains stitched by location.
@@ -32,6 +33,8 @@ checkout with an empty build folder:
   the worst 92 ps late before it, all within 30 ps after it, estimated parasitics), so the ECO on the routed
   database acts only on what the threshold swaps cannot mend. An empty change list skips the
   second detailed route, which took 2 h 40 min in run 15.
+- Hold is repaired at the tree stage and, after detailed routing, by the threshold swaps or the
+  ECO, not at global route (run 19).
 - The ECO runs in two sessions: one with extraction writes a change list, and one on the router's
   database plays it (run 15).
 - Each flow stage is keyed on the content of its inputs, so a restored `build/` is reused in a new
@@ -48,14 +51,14 @@ not legalized), short of the aim of about 450 ps. It is not part of the flow.
 | Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | routed, sign-off's slack check: setup +9.6 ps at SS (+149.5 TT, +216.4 FF), hold +9.6 / +10.5 / +4.9 ps at SS / TT / FF in func and shift; shift setup +4,460 ps (met) | run 15, df5cd8b and ea8f2d6 |
 | Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by sign-off (sdc, constrained); all 487 port registers within 50 ps of the mean arrival, worst 30.7 / 24.9 / 22.4 ps at SS / TT / FF (met) | run 15, df5cd8b and ea8f2d6 |
 | Starting utilization | 52% | 52.0% of the 48,187 um2 L at the floorplan (met); routed standard cells and macros take 55.2% of the L (26,602 um2 from sign-off's areas, taps not counted) | run 5, 0ae58e6; run 14, a86e10a |
-| SLVT share | at most 32% of cells | 0.72% of standard cells on the routed database (met) | run 14, a86e10a |
-| Flops behind clock gates | at least 92% | 99.97% (14,413 of 14,418) on the routed database (met) | run 14, a86e10a |
-| Idle and quarter-load power | 15% and 40% of full load | 1.2% and 27.9% of full load, standard cells with the routed netlist's activity and extracted parasitics at TT (idle 0.43 mW, quarter 10.38 mW, full 37.25 mW; met) | run 14, a86e10a |
-| SRAM enables in the idle run | none | none in the idle window of the routed netlist (met) | run 14, a86e10a |
-| Static IR drop at full load | 2.4% (3% at 1.25 times the power) | sign-off's ir check 1.81% VDD, 1.68% VSS (run 15, met, estimate); own full-load map 1.17% VDD, 1.15% VSS (run 14) | runs 14 and 15 |
-| Fragment in to line out | 32 cycles | 30 cycles (`FIGURE latency_cycles`, RTL and gate-level bench in sign-off; met) | run 14, a86e10a |
-| Throughput, 48-byte fragments | 49.77 Gb/s | 52.30 Gb/s (`FIGURE saturation_gbps`; met) | run 14, a86e10a |
-| Size | about 50,000 instances, ceiling 100,000 | 93,135 synthesized cells (sign-off's size check, met); 110,973 routed standard cells (15,215 um2) with about 15,000 hold buffers | run 14, a86e10a |
+| SLVT share | at most 32% of cells | 0.72% of standard cells on the routed database (met) | run 15 |
+| Flops behind clock gates | at least 92% | 99.97% (14,413 of 14,418) on the routed database (met) | run 15 |
+| Idle and quarter-load power | 15% and 40% of full load | 1.2% and 27.9% of full load, standard cells with the routed netlist's activity and extracted parasitics at TT (idle 0.43 mW, quarter 10.39 mW, full 37.26 mW; met) | run 15 |
+| SRAM enables in the idle run | none | none in the idle window of the routed netlist (met) | run 15 |
+| Static IR drop at full load | 2.4% (3% at 1.25 times the power) | sign-off's ir check 1.81% VDD, 1.68% VSS (met, estimate); own full-load map 1.17% VDD, 1.15% VSS | run 15 |
+| Fragment in to line out | 32 cycles | 30 cycles (`FIGURE latency_cycles`, RTL and gate-level bench in sign-off; met) | run 15 |
+| Throughput, 48-byte fragments | 49.77 Gb/s | 52.30 Gb/s (`FIGURE saturation_gbps`; met) | run 15 |
+| Size | about 50,000 instances, ceiling 100,000 | 93,135 synthesized cells (sign-off's size check, met); 110,983 routed standard cells (15,216 um2) with about 15,000 hold buffers | run 15 |
 
 The IR and power figures are estimates: the SRAMs have no power model and are counted at the
 specification's 5 and 3 mW. Coverage on the RTL is 99.6% of lines and 99.6% of branches (run 14).
@@ -64,8 +67,10 @@ at d517d29). The two that survived run 14, the write enable of `tail0` stuck at 
 flop stuck at 1, are caught by the testbench's check of every tail SRAM write against the model
 and by the idle run's check that the block clock stops one cycle after the last handshake.
 
-Known weaknesses and checks not rerun: the block clock's stop limit of one cycle has no margin and
-is checked only in the idle run; the designed tree (run 18) has not been routed, its trunk slew
+Known weaknesses and checks not rerun: the four-state reset and workload power checks failed on
+run 15 at first, because they had not run since the tail log moved into the SRAM model (fixed, see
+the run 15 record); the block clock's stop limit of one cycle has no margin and is checked only in
+the idle run; the designed tree (run 18) has not been routed, its trunk slew
 reaches 132 ps at SS and its cells are not legally placed; after `replace_cell` the threshold-swap
 session's timer reads nonsense (-6,782 ps of setup in run 15), so the swap loop stops on a wrong
 figure, although a fresh session reads +2.3 ps; the hand-off SDC copies pick their reference register
