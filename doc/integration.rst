@@ -8,8 +8,9 @@ occupies the notch in the upper right of the outline, and the packet buffer belo
 are in um in the block's frame, with the origin at the lower left corner of the outline and the
 block in orientation R0.
 
-The physical figures below are read from run 14's final database, and the current flow builds the
-same outline, pins and grid. The timing and power figures are run 14's too. The release run will
+The physical figures below are read from run 14's final database, and run 15 and the current flow
+build the same outline, pins and grid. The timing and power figures are those of run 15, the
+signed-off layout (SIGNOFF PASS with nothing pending). The release run will
 replace them.
 
 Outline
@@ -327,7 +328,7 @@ return to functional mode before traffic starts. The mux is placed by the placer
 placement of runs 9 to 14 it stands about 150 um from the clock pin.
 
 Behind the mux the block has its tree, with clock gates at block, engine and register-group
-level. The chip sees only the ``clk`` pin. Run 14's final tree, measured with sign-off's extracted
+level. The chip sees only the ``clk`` pin. Run 15's final tree, measured with sign-off's extracted
 parasitics at the register and SRAM clock pins, gives these figures:
 
 .. list-table::
@@ -339,17 +340,17 @@ parasitics at the register and SRAM clock pins, gives these figures:
      - Skew (ps)
      - Worst clock-pin slew (ps)
    * - SS
-     - 680.9
-     - 160.9
-     - 46.1
+     - 682.5
+     - 159.3
+     - 45.9
    * - TT
-     - 503.8
-     - 121.0
-     - 40.2
+     - 505.1
+     - 119.7
+     - 40.0
    * - FF
-     - 404.1
-     - 98.0
-     - 37.5
+     - 405.2
+     - 96.8
+     - 37.4
 
 The release run will replace these figures. ``clk`` was timed with a ``BUFx2_ASAP7_75t_R`` cell
 driving the pin, like the other inputs.
@@ -358,7 +359,7 @@ The port budgets count from the mean arrival of ``clk`` at the block's registers
 the early and the late arrival, at each corner. The chip tree must therefore bring ``clk`` to the
 pin one mean insertion delay ahead of the clock at the registers of the FEC decoder and the packet
 buffer that exchange data with the block. For example, at SS the edge must reach the ``clk`` pin
-680.9 ps before it reaches those registers (run 14). The FEC decoder then has the 400 ps budget of
+682.5 ps before it reaches those registers (run 15). The FEC decoder then has the 400 ps budget of
 ``in_data`` from its clock edge to the pin.
 
 The registers at the ports must lie within 50 ps (5% of the period) of that mean at each corner,
@@ -547,7 +548,7 @@ Power
 =====
 
 Power is taken at the typical corner with extracted parasitics, with the activity of each testbench
-workload from a simulation of the routed netlist. Run 14 gives these figures for the standard cells:
+workload from a simulation of the routed netlist. Run 15 gives these figures for the standard cells:
 
 .. list-table::
    :header-rows: 1
@@ -563,21 +564,22 @@ workload from a simulation of the routed netlist. Run 14 gives these figures for
      - 1.2%
    * - quarter_load
      - 25% of the line rate, fragments of 1 to 480 bytes over 64 ports
-     - 10.38
+     - 10.39
      - 27.9%
    * - full_load
      - 49.77 Gb/s of 48-byte fragments on alternating ports
-     - 37.25
+     - 37.26
      - 100%
 
 The SRAMs have no real power model, only placeholder tables in their Liberty views. We count 5 mW
 for each 256x128 or 64x256 macro and 3 mW for each 256x64 macro, which gives 6 x 5 + 5 + 2 x 3 =
-41 mW for the nine. A block at full load then draws 37.25 + 41 = 78.25 mW, and eight blocks 626 mW.
-Both are estimates. Sign-off's power check of run 14 counts the SRAMs from their placeholder Liberty
+41 mW for the nine. A block at full load then draws 37.26 + 41 = 78.26 mW, and eight blocks 626 mW.
+The clock tree takes 7.91 mW of the standard cells' 37.26 mW at full load.
+Both are estimates. Sign-off's power check of run 15 counts the SRAMs from their placeholder Liberty
 tables and the estimates together, at 66.4 mW, and reads 103.7 mW at full load (830 mW for eight
 blocks). Its IR figures below rest on that power.
 
-The SRAM figures do not depend on activity. No SRAM is enabled in the idle run (run 14), so at idle
+The SRAM figures do not depend on activity. No SRAM is enabled in the idle run (run 15), so at idle
 they draw only leakage, for which there is no real model either. At idle the block gate stops the
 block clock one cycle after the last handshake, and most of what remains is the part of the tree
 above that gate, which keeps toggling while ``clk`` runs. Run 8, with ideal clocks at placement, had
@@ -589,7 +591,7 @@ Static IR drop at full-load power, against the limit of 2.4%:
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Analysis (run 14)
+   * - Analysis (run 15)
      - VDD
      - VSS
    * - Sign-off's IR check
@@ -667,10 +669,10 @@ pick it at SS alone, so the two can name different registers, each close to the 
 Known limits and estimates
 ==========================
 
-* The block is not signed off. The flow has changed since run 14 (scan chains grouped by clock
-  gate, port registers balanced at the clock tree stage, the ECO in two sessions), and no routed
-  run of the current flow has been through sign-off yet.
-* The mean insertion delay is 680.9 ps at SS, against an aim of about 450 ps. A tree designed by
+* Run 15 is signed off, but it was assembled by hand from stages of an earlier flow. The current
+  flow (scan chains grouped by clock gate, port registers balanced at the clock tree stage, hold
+  repair left out of global route) has not yet been through a whole ``make signoff``.
+* The mean insertion delay is 682.5 ps at SS, against an aim of about 450 ps. A tree designed by
   level reached 522 ps in a prototype (run 18), which is not part of the flow.
 * The clock mux is not glitch-free.
 * The bump array is an assumption of these notes, and the grid and the IR figures depend on it.
@@ -681,7 +683,7 @@ Known limits and estimates
 * The Liberty views cover ``func`` mode only. Shift timing at the chip level needs the netlist,
   the SPEF and the ``shift`` constraints.
 * Capture with ``scan_clk`` (``test_mode`` 1, ``scan_en`` 0) is not a timed mode.
-* Run 14's views were written, not checked against a top level. Sign-off's DRC deck ran on 129 of
+* The views were written, not checked against a top level. Sign-off's DRC deck ran on 129 of
   the die's 644 windows, its default draw.
 * PORT_BASE may be written only while all ports are idle or disabled, and the block does not
   check this.
