@@ -6,7 +6,9 @@ The architecture was reviewed against the requirements before design work began.
 was shown with a concrete case worked through the design, and the design was changed to fix it. A
 second review of the specification added five cases (S1 to S5). A serious fault gives wrong data,
 loses an SDU or misses a target. A minor fault is a wrong estimate or a gap that later work would
-have exposed. The last column names the testbench run, model or check that covers the fix.
+have exposed. A major fault, found only in the implementation, stops the flow, makes it much longer
+or spoils a hand-off view. The last column names the testbench run, model or check that covers the
+fix.
 
 First review
 ============
@@ -82,8 +84,8 @@ First review
        SRAM on three bumps.
      - Serious
      - An IR budget in the specification. The SRAMs are spread over the L so that no bump feeds
-       more than two. M8 and M9 straps are 1.6 to 2 um wide, M5 to M7 straps cross each SRAM,
-       and all straps under a pad are feed points. The grid is analysed with estimated power at
+       more than two. M8 and M9 straps are 2 um wide, M5 to M7 straps cross each SRAM, and
+       the M9 straps under each pad are feed points. The grid is analysed with estimated power at
        the first placement.
      - early IR analysis in the placement run record, sign-off IR check at full load
    * - R7
@@ -94,7 +96,7 @@ First review
      - The ofifo and the egress registers stand in the lower right of the left arm, beside the
        boundary with the lower arm. The egress pins span the bottom edge on both sides of that
        boundary.
-     - CI floorplan check, congestion map of the placement run
+     - CI floorplan check, global route without overflow (runs 7 and 9)
    * - R8
      - The size table was short by about 3,300 flops: the S-box stage registers (about 240 for
        each engine), the coalescer bank registers (about 850) and the ofifo side band (1,150).
@@ -343,10 +345,10 @@ last column names the check that now covers it.
    * - I2
      - The first flop of a chain is a port register, because ``scan_in`` has a budget in the
        functional mode. The clock ECO searched from the data ports only, and two such flops in
-       engine 1 sat 84 ps before the mean arrival (run 14).
+       engine 1 sat up to 84 ps before the mean arrival (run 14).
      - Minor
-     - The ECO's port search starts at ``scan_in`` too.
-     - sign-off's port skew at every corner
+     - The port search, which the tree stage and the ECO share, starts at ``scan_in`` too.
+     - sign-off's port skew at every corner (run 15: none of 487 over 50 ps)
    * - I3
      - The plan gave no figure for how soon the block clock stops after the last transfer. A busy
        flop stuck at 1, which keeps the block clock running, changed no output and survived the
@@ -375,8 +377,11 @@ last column names the check that now covers it.
        and the router cannot keep its wires around the change (run 15), so ``make signoff`` held
        two full detailed routes of 2 h 40 min each.
      - Major
-     - The clock tree stage balances the port registers with estimated parasitics. The ECO acts
-       only beyond what threshold swaps can mend, and an empty change list skips the second route.
+     - The clock tree stage balances the port registers with estimated parasitics and adds the
+       scan outputs' port buffers, which the ECO used to add. The ECO moves the tree only for a
+       port register beyond 40 ps, and repairs only a setup miss over 15 ps or a hold miss over
+       10 ps. Anything less is left to the threshold swaps, and an empty change list skips the
+       second route.
      - port registers at the tree stage (run 19), sign-off's port skew
    * - I7
      - The hand-off timed all three Liberty views with one SPEF, its abstract obstructed the notch
@@ -402,4 +407,4 @@ last column names the check that now covers it.
      - Major
      - Global route repairs setup only. Hold is repaired at the tree stage and, after detailed
        routing, by the threshold swaps or the ECO.
-     - run 19's global route trial
+     - global route of the next ``make signoff``, not yet recorded in a run

@@ -99,13 +99,14 @@ allows 60 ps at the clock pins at the typical corner.
 
 Once the tree is built the SDC is read again, so that the port budgets count from the mean
 arrival, and setup and hold are repaired at the slow and fast corners with 10 ps of hold margin. In
-run 9 the mean arrival at the registers is 807 ps at the slow corner and 501 ps at the fast
-corner. The long tree makes the 5% derate expensive: two registers whose branches part near the
-root see up to 80 ps of pessimism, and hold repair added about 14,100 buffers, mostly on scan
-paths between such registers. With the chains grouped by clock gate it adds about 3,600 (runs 16
-and 19). Global route then repairs setup only. Its hold repair routes each new buffer at once, and
-in run 19 it slowed to one buffer every two minutes once a reroute had left overflow behind, so hold
-is left to the tree stage and, after detailed routing, to the threshold swaps or the ECO.
+run 9 the mean arrival at the registers after global route is 807 ps at the slow corner and 501 ps
+at the fast corner. The long tree makes the 5% derate expensive. Two registers whose branches part
+near the root see up to 80 ps of pessimism, and in run 9 hold repair after the tree added 14,381
+buffers (counted in run 16), mostly on scan paths between such registers. With the chains grouped
+by clock gate it adds about 3,600 (runs 16 and 19). Global route then repairs setup only. Its hold
+repair routes each new buffer at once, and in run 19 it slowed to one buffer every two minutes once
+a reroute had left overflow behind, so hold is left to the tree stage and, after detailed routing,
+to the threshold swaps or the ECO.
 
 The tree builder leaves the port registers up to 100 ps from the mean arrival (run 13), because the
 delay chains that balance the ungated flops and the ingress gate against the engine gates are sized
@@ -121,7 +122,7 @@ because ``scan_in`` has a budget in functional mode. On run 16's placement (run 
 tree left 11 port registers over 50 ps at SS, the worst 92 ps late. The stage moved four subtrees
 (the two groups of ungated flops about 90 ps earlier, the ingress branch 45 ps and one leaf of the
 block clock 33 ps earlier), delayed four engine registers, and left every port register within
-29 ps of the mean at SS and within 20 ps at TT and FF.
+29.0 ps of the mean at SS, 20.2 ps at TT and 18.2 ps at FF (run 19, estimated parasitics).
 
 The ECO on the routed database (``flow/eco.tcl``) measures again with extracted parasitics. It moves
 the tree in the same way only where a port register lies beyond 40 ps at SS or FF, and repairs slew,
@@ -157,7 +158,10 @@ Modes
 
 Implementation reads a third file, ``constraints/flow.sdc``, in which both clocks pass the mux as
 physically exclusive clocks and ``test_mode`` and ``scan_en`` are left free. Placement and repair
-then see the shift paths with their hold checks as well as the functional paths.
+then see the shift paths with their hold checks as well as the functional paths. Because
+``scan_en`` and ``test_mode`` change only while ``clk`` is stopped, their setup paths into ``clk``
+are false in this file and only their hold checks are timed. Counted from the mean arrival, they
+would otherwise miss at the gates near the root and take over setup repair.
 
 Reset
 -----
@@ -723,7 +727,7 @@ numbers. The dispatcher loads at most one block a cycle and chooses the engine a
 
 The second rule matters at saturation. A block parked behind a young block would finish late, and
 since the collector takes blocks in load order it would hold back every later block and leave their
-slots idle. Without the rule the saturation run measured 36.8 Gb/s, and with it 52.3 Gb/s.
+slots idle. Without the rule the saturation run measured 36.8 Gb/s, and with it 52.3 Gb/s (run 1).
 
 Backpressure
 ------------
@@ -857,11 +861,14 @@ Static IR drop may be 3% at 1.25 times full-load power. Sign-off judges it at fu
 static drop scales with current. The limit at full load is therefore 3% / 1.25 = 2.4%. This is the
 tightest budget of the block. The estimate at full load is 41 mW of SRAM and about 25 mW of standard
 cells, 66 mW in all. The bump array over the L (below) gives 21 bump sites, 10 of VDD and 11 of
-VSS, so each VDD bump feeds about 6.6 mW. To keep the drop within budget we spread the SRAMs over the L so that no bump feeds
-more than two of them, use wide M8 and M9 straps, run M5 to M7 straps across the SRAMs, and feed
-each bump pad through all the straps under it. The grid is analysed with estimated power at the
-first placement, before anything else is fixed to it. The IR figure rests on the SRAM power
-estimates and is an estimate too.
+VSS, so each VDD bump feeds about 6.6 mW. To keep the drop within budget we spread the SRAMs over
+the L so that no bump feeds more than two of them, use wide M8 and M9 straps, run M5 to M7 straps
+across the SRAMs, and feed each bump pad through all the straps under it. The grid is analysed with
+estimated power at the first placement, before anything else is fixed to it. The IR figure rests
+on the SRAM power estimates and is an estimate too.
+
+The standard cells came out above the plan. Run 15 measured 37.26 mW for them at full load at the
+typical corner, and sign-off read a static drop of 1.81% on VDD and 1.68% on VSS.
 
 Size
 ====
@@ -912,7 +919,7 @@ The macros take 6 x 1,404.5 + 2 x 702.2 + 1,556.1 = 11,387 um^2. The synthesized
 run 5 take 13,233 um^2 with each flop counted at the area of its scan flop. Tap cells (one 0.108 um
 cell every 25 um of row) take 0.4% of the L. The L is therefore (13,233 + 11,387) / (0.52 - 0.004)
 = 47,744 um^2, and H is about 218.4 um. The floorplan script repeats this calculation on the
-synthesized netlist and rounds the core to the site and row grid. For the netlist of run 14
+synthesized netlist and rounds the core to the site and row grid. For the netlist of run 5
 it gives a core box of 274.374 x 219.510 um and a notch of 137.214 x 87.750 um. A margin of four
 rows (1.08 um) rings the core, keeps the edge rails and their vias inside the outline and holds the
 pins, so the outline is 276.534 x 221.670 um (61,299 um^2) with its inner corner at (139.320,
@@ -984,7 +991,7 @@ Pins
    * - Bottom edge, centred on the arm boundary
      - egress (282 pins)
      - M5
-     - 0.144 um, spread over about 45 um
+     - 0.144 um, spread over about 40 um
 
 The planned spacing of 1.08 um is rounded up to whole routing tracks (1.104 um). Pins are kept
 clear of the power straps.
@@ -1013,10 +1020,11 @@ placement. The flops are grouped by the clock gate that drives them, and a group
 under the same engine gate and block gate, so that two neighbours on a chain share their clock down
 to the last gate. Inside a group the flops are ordered by location. A chain that ran from one branch
 of the tree to another would see up to 800 ps of clock that its two ends do not share, and the 5%
-derate on it would call for hold buffers on the shift path. With the chains stitched by location
-(runs 5 to 15), 9,701 of 14,410 neighbours sat under different gates and hold repair after the tree
-added 14,381 buffers. Grouped by gate, 203 neighbours differ and hold repair added 3,656 buffers, at
-the cost of about twice the chain wire (54.8 mm against 27.5 mm after detailed placement; run 16).
+derate on it would call for hold buffers on the shift path. The chains were stitched by location
+in runs 5 to 15. In run 9, 9,701 of 14,410 neighbours sat under different gates and hold repair
+after the tree added 14,381 buffers. Grouped by gate (run 16), 203 neighbours differ and hold repair
+added 3,656 buffers, at the cost of about twice the chain wire (54.8 mm against 27.5 mm after
+detailed placement).
 The ASAP7 SDFH flops have only an inverting output (QN), and each flop inverts the
 data that it shifts on. With one shift clock, no lockup latches are needed.
 
@@ -1061,7 +1069,10 @@ later, so the tree stage adds their buffers.
 The flow repairs slew at the slow corner only. Some long scan-enable nets have more slew at the fast
 corner, where the kit's tables give up to 333 ps against Liberty's 320 ps (run 13). The last ECO
 step therefore swaps the driver of every net over 305 ps at either corner to its SLVT twin, which
-has the same footprint, so the routing is kept.
+has the same footprint, so the routing is kept. The same step then mends the small setup and hold
+misses that detailed routing leaves, in up to four passes. Cells on a path with less than 4 ps of
+setup slack take a faster twin, and cells on a path with less than 8 ps of hold slack take a slower
+one if they have more than 30 ps of setup slack.
 
 Verification
 ============

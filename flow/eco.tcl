@@ -1,7 +1,7 @@
 # ECO on the routed database of xdc
 #
-# The clock tree stage brings the port registers to the mean arrival and the global route
-# stage repairs setup and hold, both with estimated parasitics. Here the routed database is
+# The clock tree stage brings the port registers to the mean arrival and repairs hold, and the
+# global route stage repairs setup, both with estimated parasitics. Here the routed database is
 # timed with extracted parasitics, and whatever has moved out of reach of the threshold swaps
 # that follow is mended: late or early port registers, and larger setup and hold misses.
 # Only new and resized cells are legalized, and the changes are applied to the routed

@@ -159,8 +159,16 @@ place; it does now. After these fixes every own check passes:
    * - Layout check
      - pass
 
-The power and IR figures rest on the SRAM power estimates and are estimates. This is a baseline
-from a flow assembled by hand, not a ``make signoff`` from a clean checkout.
+The power and IR figures rest on the SRAM power estimates and are estimates.
+
+``make handoff`` then wrote the hand-off views of this layout, each corner and mode in a session of
+its own and each Liberty view timed with sign-off's extraction of its corner: the GDS, the
+database, the LEF abstract with its obstructions cut back to the L (15 layers), Liberty and SPEF at
+SS, TT and FF, the netlist with and without its 155,701 tap, filler and decap cells, and the SDC of
+both modes. The first attempt stopped at once, because the library list named an INVBUF release
+that the kit does not ship. The views were written, not read back into a top level.
+
+This is a baseline from a flow assembled by hand, not a ``make signoff`` from a clean checkout.
 
 The ECO's analysis ran by hand on 4 threads, outside make, with the flow variant ``ecoinc``;
 ``make eco`` runs the same two scripts on 8 threads.

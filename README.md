@@ -58,7 +58,7 @@ not legalized), short of the aim of about 450 ps. It is not part of the flow.
 | Static IR drop at full load | 2.4% (3% at 1.25 times the power) | sign-off's ir check 1.81% VDD, 1.68% VSS (met, estimate); own full-load map 1.17% VDD, 1.15% VSS | run 15 |
 | Fragment in to line out | 32 cycles | 30 cycles (`FIGURE latency_cycles`, RTL and gate-level bench in sign-off; met) | run 15 |
 | Throughput, 48-byte fragments | 49.77 Gb/s | 52.30 Gb/s (`FIGURE saturation_gbps`; met) | run 15 |
-| Size | about 50,000 instances, ceiling 100,000 | 93,135 synthesized cells (sign-off's size check, met); 110,983 routed standard cells (15,216 um2) with about 15,000 hold buffers | run 15 |
+| Size | about 50,000 instances, ceiling 100,000 | 93,135 synthesized cells (sign-off's size check, met); 110,983 routed standard cells (15,216 um2), of which 16,515 are hold buffers | run 15 |
 
 The IR and power figures are estimates: the SRAMs have no power model and are counted at the
 specification's 5 and 3 mW. Coverage on the RTL is 99.6% of lines and 99.6% of branches (run 14).
