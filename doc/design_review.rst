@@ -407,4 +407,5 @@ last column names the check that now covers it.
      - Major
      - Global route repairs setup only. Hold is repaired at the tree stage and, after detailed
        routing, by the threshold swaps or the ECO.
-     - global route of the next ``make signoff``, not yet recorded in a run
+     - run 19's global route trial (15 min 36 s, but 23.4 ps of hold missed after routing, so the
+       ECO routes again; still open)

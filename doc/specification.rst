@@ -106,7 +106,9 @@ buffers (counted in run 16), mostly on scan paths between such registers. With t
 by clock gate it adds about 3,600 (runs 16 and 19). Global route then repairs setup only. Its hold
 repair routes each new buffer at once, and in run 19 it slowed to one buffer every two minutes once
 a reroute had left overflow behind, so hold is left to the tree stage and, after detailed routing,
-to the threshold swaps or the ECO.
+to the threshold swaps or the ECO. In run 19's trial that left 18.3 ps of setup and 23.4 ps of hold
+missed after detailed routing, more than the swaps mend, so the ECO routes the block a second
+time. A bounded hold repair at global route is still to be found.
 
 The tree builder leaves the port registers up to 100 ps from the mean arrival (run 13), because the
 delay chains that balance the ungated flops and the ingress gate against the engine gates are sized

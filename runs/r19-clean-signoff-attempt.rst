@@ -74,10 +74,36 @@ every incremental update once a reroute leaves overflow that it cannot clear.
 With detailed routing at 2 h 40 min still ahead, the run could not finish within the session, and
 it was stopped in global route. No routed result or sign-off exists for run 19.
 
+Global route trial and detailed route
+=====================================
+
+To see whether the rest of the flow holds, global route ran again on the clean run's tree stage
+with setup repair only (``flow/groute_repair.tcl``, 4 threads), and the flow's detailed route
+followed on 8 threads. The step took 15 min 36 s. Detailed routing took 2 h 42 min at 40.1 GB and
+ended with no violation after eight iterations.
+
+.. code-block:: text
+
+   [INFO FLW-0720] grt slow setup worst slack      0.0 ps  tns        0.0 ps
+   [INFO FLW-0720] grt fast hold  worst slack    -10.0 ps  tns      -75.8 ps
+   [INFO FLW-0720] eco_start slow setup worst slack    -18.3 ps  tns     -196.8 ps
+   [INFO FLW-0720] eco_start slow hold  worst slack    -23.4 ps  tns     -111.6 ps
+   [INFO FLW-0720] eco_start fast hold  worst slack    -19.0 ps  tns     -178.6 ps
+   [INFO FLW-0750] Before the ECO, slow corner: port registers up to -42.6 ps from the mean (g_engine\[1\].u_engine.mid_high_q\[4\]\[11\]$_DFFE_PP_), 0 over 50 ps.
+   [INFO FLW-0750] Before the ECO, fast corner: port registers up to -24.5 ps from the mean (g_engine\[1\].u_engine.mid_high_q\[4\]\[11\]$_DFFE_PP_), 0 over 50 ps.
+
+With extracted parasitics, the port registers stay within 50 ps of the mean at both corners after
+routing, so the balancing at the tree stage holds up. The ECO's analysis moved the tree once more
+because one register lay beyond its 40 ps trigger. Timing did not hold up: setup misses by 18.3 ps
+at SS, and hold by 23.4 ps at SS and 19.0 ps at FF, well beyond what the swaps mend. The ECO
+therefore repairs and writes a change list, and ``make signoff`` would route a second time. Run 13,
+with hold repaired at global route, left -6.9 ps of setup and -10.5 ps of hold at the same point.
+
 Fix
 ===
 
-Hold is now repaired at the tree stage, with placement parasitics, and after detailed routing by
-the threshold swaps or the ECO. The global route stage repairs setup only
-(``flow/groute_repair.tcl``, run before the flow's global route script). See the run table for the
-global route trial that followed.
+Hold repair at global route is needed after all, and a global route that stalls in it cannot be
+used either. The next attempt has to bound that repair (for example to the endpoints that miss
+hold rather than the 10 ps margin, which the stall was chasing) and keep setup margin at global
+route, so that detailed routing lands inside the swaps' reach. Until then ``flow/groute_repair.tcl``
+leaves hold to the tree stage and the routed ECO, which costs the second detailed route.

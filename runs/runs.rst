@@ -210,3 +210,15 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - n/a
      - 14,267 (tree stage)
      - port registers balanced at the tree stage, 0 over 50 ps (r19-clean-signoff-attempt.rst)
+   * - 19b
+     - b143768
+     - run 19's tree stage, global route with setup repair only (4 threads), detailed route
+       (8 threads, 2 h 42 min, 40.1 GB), ECO analysis
+     - -18.3 (routed, extracted)
+     - -196.8
+     - -23.4 (SS), -19.0 (FF), routed
+     - 0
+     - 0 (router)
+     - 14,275 (global route)
+     - port registers within 43 ps after routing; hold and setup beyond the swaps, so the ECO
+       routes again (r19-clean-signoff-attempt.rst)

@@ -25,7 +25,10 @@ so it is a baseline and not yet a `make signoff` from a clean checkout.
 
 The flow has changed since. Run 19, the first `make signoff` of the new flow from a clean checkout
 with an empty build folder, was stopped in global route, where hold repair had slowed to one buffer
-every two minutes (run 19 record). Global route now repairs setup only. The changes:
+every two minutes (run 19 record). Global route now repairs setup only. A trial of that on run
+19's tree routed clean in 2 h 42 min and kept every port register within 50 ps, but missed setup by
+18.3 ps and hold by 23.4 ps after routing, so the ECO routes again and `make signoff` still holds
+two detailed routes (about 8 hours). The changes:
 
 - The scan chains are grouped by clock gate (run 16). After the tree and its repair, hold repair
   added 3,656 buffers against 14,381 with the chains stitched by location.
