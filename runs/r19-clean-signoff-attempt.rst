@@ -96,7 +96,18 @@ With extracted parasitics, the port registers stay within 50 ps of the mean at b
 routing, so the balancing at the tree stage holds up. The ECO's analysis moved the tree once more
 because one register lay beyond its 40 ps trigger. Timing did not hold up: setup misses by 18.3 ps
 at SS, and hold by 23.4 ps at SS and 19.0 ps at FF, well beyond what the swaps mend. The ECO
-therefore repairs and writes a change list, and ``make signoff`` would route a second time. Run 13,
+therefore repairs and writes a change list, and ``make signoff`` would route a second time. The
+analysis took 7 minutes:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 269 hold buffers.
+   [INFO FLW-0756] ECO: 331 new or resized cells.
+   [INFO FLW-0759] ECO: 2399 changes written, 636 nets to route again.
+   [INFO FLW-0720] eco slow setup worst slack      7.1 ps  tns        0.0 ps
+   [INFO FLW-0720] eco fast hold  worst slack      8.0 ps  tns        0.0 ps
+
+The change list was not played and routed in this session, so run 19 has no final layout. Run 13,
 with hold repaired at global route, left -6.9 ps of setup and -10.5 ps of hold at the same point.
 
 Fix

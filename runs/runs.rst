@@ -220,5 +220,5 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - 0
      - 0 (router)
      - 14,275 (global route)
-     - port registers within 43 ps after routing; hold and setup beyond the swaps, so the ECO
-       routes again (r19-clean-signoff-attempt.rst)
+     - port registers within 43 ps after routing; hold and setup beyond the swaps, ECO of 331
+       cells (269 hold buffers) and 636 nets to route again, not routed (r19-clean-signoff-attempt.rst)
