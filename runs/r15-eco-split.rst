@@ -161,6 +161,13 @@ place; it does now. After these fixes every own check passes:
 
 The power and IR figures rest on the SRAM power estimates and are estimates.
 
+.. image:: r15-final.png
+
+.. image:: r15-ir-map.png
+
+The final layout (``scripts/layout_picture.py``) and the full-load IR map of VDD and VSS
+(``make ir-map``: blue no drop, red at 2.4%).
+
 ``make handoff`` then wrote the hand-off views of this layout, each corner and mode in a session of
 its own and each Liberty view timed with sign-off's extraction of its corner: the GDS, the
 database, the LEF abstract with its obstructions cut back to the L (15 layers), Liberty and SPEF at

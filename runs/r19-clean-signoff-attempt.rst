@@ -107,7 +107,12 @@ analysis took 7 minutes:
    [INFO FLW-0720] eco slow setup worst slack      7.1 ps  tns        0.0 ps
    [INFO FLW-0720] eco fast hold  worst slack      8.0 ps  tns        0.0 ps
 
-The change list was not played and routed in this session, so run 19 has no final layout. Run 13,
+The change list was not played and routed in this session, so run 19 has no final layout.
+
+.. image:: r19-trial-route.png
+
+The picture is the trial's routed database before the ECO (``scripts/layout_picture.py``). The
+open items stand in ``signoff/pending`` under the key ``make-signoff``. Run 13,
 with hold repaired at global route, left -6.9 ps of setup and -10.5 ps of hold at the same point.
 
 Fix

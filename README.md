@@ -15,7 +15,7 @@ light grey.
 
 ## Status
 
-Run 15 gives **SIGNOFF PASS** with nothing pending (`signoff run signoff/xdc.toml --record`,
+Run 15 gives **SIGNOFF PASS** with no sign-off item pending (`signoff run signoff/xdc.toml --record`,
 build/signoff-r15, figures in `runs/signoff.csv`). It is run 13's routed database with the
 scripted ECO, whose port search now includes `scan_in`, routed again with every signal wire taken
 out, then the threshold swaps, fill and GDS. All 487 port registers lie within 31 ps of the mean
@@ -49,19 +49,31 @@ the tree stage. A prototype that builds the upper levels by script and leaves th
 the builder reached 522 ps with every port register within 50 ps (run 18, estimated parasitics,
 not legalized), short of the aim of about 450 ps. It is not part of the flow.
 
+Open items:
+
+- `make signoff` from a clean checkout of the current flow has not passed. Run 19 stalled in global
+  route's hold repair, and its trial with setup repair only missed 18.3 ps of setup and 23.4 ps of
+  hold after routing, so the ECO routes a second time and the whole run takes about 8 hours. Both
+  stand in `signoff/pending` under the project's own key `make-signoff`.
+- The clock tree's mean insertion delay is 682.5 ps at SS (run 15) against the aim of about 450 ps
+  (`signoff/pending`, key `clock-insertion`). The best attempt, 522 ps, is an unrouted prototype.
+- The release run (`make signoff` and `signoff run --release` from a clean checkout) has not run.
+
+Each figure below names its run and the commit of its layout and checks. Run 15 is signed off.
+
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | routed, sign-off's slack check: setup +9.6 ps at SS (+149.5 TT, +216.4 FF), hold +9.6 / +10.5 / +4.9 ps at SS / TT / FF in func and shift; shift setup +4,460 ps (met) | run 15, df5cd8b and ea8f2d6 |
-| Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by sign-off (sdc, constrained); all 487 port registers within 50 ps of the mean arrival, worst 30.7 / 24.9 / 22.4 ps at SS / TT / FF (met) | run 15, df5cd8b and ea8f2d6 |
+| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | routed, sign-off's slack check: setup +9.6 ps at SS (+149.5 TT, +216.4 FF), hold +9.6 / +10.5 / +4.9 ps at SS / TT / FF in func and shift; shift setup +4,460 ps (met) | run 15 (layout df5cd8b with ea8f2d6's `flow/eco_apply.tcl`; sign-off at 04a64b9) |
+| Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by sign-off (sdc, constrained); all 487 port registers within 50 ps of the mean arrival, worst 30.7 / 24.9 / 22.4 ps at SS / TT / FF (met) | run 15 (layout df5cd8b with ea8f2d6's `flow/eco_apply.tcl`; sign-off at 04a64b9) |
 | Starting utilization | 52% | 52.0% of the 48,187 um2 L at the floorplan (met); routed standard cells and macros take 55.2% of the L (26,602 um2 from sign-off's areas, taps not counted) | run 5, 0ae58e6; run 14, a86e10a |
-| SLVT share | at most 32% of cells | 0.72% of standard cells on the routed database (met) | run 15 |
-| Flops behind clock gates | at least 92% | 99.97% (14,413 of 14,418) on the routed database (met) | run 15 |
-| Idle and quarter-load power | 15% and 40% of full load | 1.2% and 27.9% of full load, standard cells with the routed netlist's activity and extracted parasitics at TT (idle 0.43 mW, quarter 10.39 mW, full 37.26 mW; met) | run 15 |
-| SRAM enables in the idle run | none | none in the idle window of the routed netlist (met) | run 15 |
-| Static IR drop at full load | 2.4% (3% at 1.25 times the power) | sign-off's ir check 1.81% VDD, 1.68% VSS (met, estimate); own full-load map 1.17% VDD, 1.15% VSS | run 15 |
-| Fragment in to line out | 32 cycles | 30 cycles (`FIGURE latency_cycles`, RTL and gate-level bench in sign-off; met) | run 15 |
-| Throughput, 48-byte fragments | 49.77 Gb/s | 52.30 Gb/s (`FIGURE saturation_gbps`; met) | run 15 |
-| Size | about 50,000 instances, ceiling 100,000 | 93,135 synthesized cells (sign-off's size check, met); 110,983 routed standard cells (15,216 um2), of which 16,515 are hold buffers | run 15 |
+| SLVT share | at most 32% of cells | 0.72% of standard cells on the routed database (met) | run 15 (layout df5cd8b with ea8f2d6's `flow/eco_apply.tcl`; checks 04a64b9 and 3cab4ee) |
+| Flops behind clock gates | at least 92% | 99.97% (14,413 of 14,418) on the routed database (met) | run 15 (layout df5cd8b with ea8f2d6's `flow/eco_apply.tcl`; checks 04a64b9 and 3cab4ee) |
+| Idle and quarter-load power | 15% and 40% of full load | 1.2% and 27.9% of full load, standard cells with the routed netlist's activity and extracted parasitics at TT (idle 0.43 mW, quarter 10.39 mW, full 37.26 mW; met) | run 15 (layout df5cd8b with ea8f2d6's `flow/eco_apply.tcl`; checks 04a64b9 and 3cab4ee) |
+| SRAM enables in the idle run | none | none in the idle window of the routed netlist (met) | run 15 (layout df5cd8b with ea8f2d6's `flow/eco_apply.tcl`; checks 04a64b9 and 3cab4ee) |
+| Static IR drop at full load | 2.4% (3% at 1.25 times the power) | sign-off's ir check 1.81% VDD, 1.68% VSS (met, estimate); own full-load map 1.17% VDD, 1.15% VSS | run 15 (layout df5cd8b with ea8f2d6's `flow/eco_apply.tcl`; checks 04a64b9 and 3cab4ee) |
+| Fragment in to line out | 32 cycles | 30 cycles (`FIGURE latency_cycles`, RTL and gate-level bench in sign-off; met) | run 15 (layout df5cd8b with ea8f2d6's `flow/eco_apply.tcl`; checks 04a64b9 and 3cab4ee) |
+| Throughput, 48-byte fragments | 49.77 Gb/s | 52.30 Gb/s (`FIGURE saturation_gbps`; met) | run 15 (layout df5cd8b with ea8f2d6's `flow/eco_apply.tcl`; checks 04a64b9 and 3cab4ee) |
+| Size | about 50,000 instances, ceiling 100,000 | 93,135 synthesized cells (sign-off's size check, met); 110,983 routed standard cells (15,216 um2), of which 16,515 are hold buffers | run 15 (layout df5cd8b with ea8f2d6's `flow/eco_apply.tcl`; checks 04a64b9 and 3cab4ee) |
 
 The IR and power figures are estimates: the SRAMs have no power model and are counted at the
 specification's 5 and 3 mW. Coverage on the RTL is 99.6% of lines and 99.6% of branches (run 14).
