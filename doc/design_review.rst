@@ -31,8 +31,8 @@ First review
      - Serious
      - End contexts wait in a write-back buffer with their port index. Each context read is
        compared with the running context and the buffer and takes the newest match.
-       Configuration writes use the same buffer. A write-back wins its bank, and the read waits
-       a cycle. Tails follow the same rule.
+       Configuration writes use the same buffer. A write-back wins its bank, and a read of that
+       bank waits. Tails follow the same rule.
      - hazards run, pipeline model
    * - R2
      - The latency table was one cycle short. Blocks were issued only as their beats arrived and
@@ -407,5 +407,16 @@ last column names the check that now covers it.
      - Major
      - Global route repairs setup only. Hold is repaired at the tree stage and, after detailed
        routing, by the threshold swaps or the ECO.
-     - run 19's global route trial (15 min 36 s, but 23.4 ps of hold missed after routing, so the
-       ECO routes again; still open)
+     - run 19's global route trial (15 min 36 s). A bounded hold repair at global route is still
+       open.
+   * - I10
+     - Repair with estimated parasitics left setup at 0.0 ps after global route and hold at
+       +7.2 ps after the tree stage (run 19's trial, no setup margin and 10 ps of hold margin).
+       After detailed routing and extraction setup missed by 18.3 ps and hold by 23.4 ps, beyond
+       the threshold swaps, so the ECO's 331 cells would have needed a second detailed route of
+       about 2 h 40 min.
+     - Major
+     - Setup is repaired with 20 ps to spare at the floorplan, the tree stage and global route,
+       and hold with 25 ps to spare at the tree stage, so that the routed result stays within
+       the swaps' reach.
+     - the next ``make signoff`` (not yet run with these margins)

@@ -144,9 +144,9 @@ A beat transfers at a rising edge of ``clk`` at which ``in_valid`` and ``in_read
 source must keep ``in_valid`` at 1 and all ``in_*`` fields unchanged from the cycle in which it
 raises ``in_valid`` until the transfer. ``in_valid`` must not depend on ``in_ready`` in the same
 cycle, because ``in_ready`` arrives too late for that. ``in_ready`` can rise and fall in any cycle,
-including in the middle of a fragment. It falls while the pipeline is full, for one cycle when a
-context read meets a write-back on one SRAM bank, during reset, and while the init sequencer runs
-after reset.
+including in the middle of a fragment. It falls while the pipeline is full, while a context read
+waits for a write-back on its SRAM bank, during reset, and while the init sequencer runs after
+reset.
 
 ``in_valid`` may be low between any two beats, inside a fragment or between fragments. The stream
 carries one fragment at a time. All beats of a fragment come before the first beat of the next one,
@@ -164,7 +164,8 @@ Egress handshake
 
 A line transfers at a rising edge of ``clk`` at which ``out_valid`` and ``out_ready`` are both 1.
 ``out_valid`` and the line fields come from flops. Once ``out_valid`` is 1, it stays 1 and the line
-stays unchanged until the transfer. ``out_valid`` does not depend on ``out_ready``. ``out_ready``
+stays unchanged until the transfer, unless a reset clears it (see the last row of the table under
+Requests on one address or resource). ``out_valid`` does not depend on ``out_ready``. ``out_ready``
 may be 0 or 1 in any cycle and for any length of time. The block does not drop a line while
 ``out_ready`` is low. The pipeline fills instead, and ``in_ready`` falls.
 
@@ -250,8 +251,10 @@ The table gives the outcome wherever two requests can meet on one address or res
        of those fragments have not left yet.
    * - Context SRAM bank
      - A write-back and a read of ports of the same parity in one cycle
-     - The write-back goes first. The read waits one cycle, and ``in_ready`` can be low for that
-       cycle. Contents and order are unaffected.
+     - The write-back goes first. The read waits for a cycle in which its bank is not written,
+       also when it would have been skipped for forwarding, and ``in_ready`` can be low
+       meanwhile. A write-back and a read on different banks go ahead in the same cycle. Only
+       timing is affected.
    * - Write-back buffer
      - End contexts of fragments and context writes from configuration
      - Written to the SRAM in stream order. A pending entry is forwarded to a later read of its
@@ -264,11 +267,25 @@ The table gives the outcome wherever two requests can meet on one address or res
        each pending tail write in each cycle from its fetch to its merge.
    * - Tail SRAM bank
      - A tail write and a tail read of ports of the same parity in one cycle
-     - The write goes first and the read waits one cycle. A write and a read on different banks
-       go ahead in the same cycle. Only timing is affected.
+     - The write goes first and the read waits for a cycle without a write on its bank. When
+       both are for the same port, the read is not made and the fetched entry takes the written
+       tail. A write and a read on different banks go ahead in the same cycle. Only timing is
+       affected.
+   * - Payload queue entry
+     - A beat or descriptor write and the read of the same entry
+     - An entry is read at the earliest in the cycle after its write, and the front end stops
+       before the queue is full, so no entry is written while it holds data that has not been
+       read. Descriptors and beats leave in stream order.
    * - Output FIFO SRAM
      - A line write and a read ahead in one cycle
-     - The write goes first. Only timing is affected.
+     - The write goes first and the read waits for a cycle without a write. Only timing is
+       affected.
+   * - Output FIFO slot
+     - A line write and the read of the same slot
+     - A line is read from its slot at the earliest in the cycle after its write. The coalescer
+       stops two lines before the FIFO is full, so a slot is never written while it holds a line
+       that has not been read. A line passes straight to the egress register only when the FIFO,
+       its line register and the skid register are empty, so it never overtakes a stored line.
    * - Key of one ONU and slot
      - A key write and fragments that use that key
      - A fragment uses the key as written by the last key write ahead of its first beat in
@@ -276,8 +293,14 @@ The table gives the outcome wherever two requests can meet on one address or res
        key write. A key write does not restart the counter. After a write to the slot in use,
        the next fragment continues at its counter with the new key. A write to the other slot
        changes no keystream until a fragment carries the key index of that slot, and that
-       fragment restarts the counter of its port at 0. Key reads and writes pass one pipeline
-       stage one at a time and cannot meet.
+       fragment restarts the counter of its port at 0.
+   * - Key SRAMs
+     - A key write and a key read (the first beat of a fragment with key index 1 or 2) on one
+       SRAM, for the same ONU or for different ones
+     - Both use the key SRAMs in the context stage, one beat a cycle in stream order, so they
+       never share a cycle. A key write whose last word is directly ahead of a fragment is seen
+       by that fragment, and one directly behind it is not. A fragment in range reads its key
+       once, at its first beat, also when the port then drops it.
    * - Key shared by ports
      - Fragments of ports whose contexts hold the same ``onu_id``, and key writes to that ONU
      - Each port takes a new key at its own next fragment in stream order. The ports keep their
@@ -333,9 +356,11 @@ The table gives the outcome wherever two requests can meet on one address or res
      - ``rst_n`` low against beats and lines in flight
      - Handshakes can complete in the first two cycles in which ``rst_n`` is low. A beat
        accepted then is lost, and a line taken then is delivered. All other beats, lines and
-       tails in flight are lost. From the third cycle ``in_ready`` and ``out_valid`` are low,
-       and no transfer takes place until ``in_ready`` rises after the init sequencer. The first
-       beat after reset starts a fragment.
+       tails in flight are lost, and a line waiting at the egress is withdrawn. From the third
+       cycle ``in_ready`` and ``out_valid`` are low, and no transfer takes place until
+       ``in_ready`` rises after the init sequencer. The init sequencer has the context and key
+       SRAMs to itself, because no beat is accepted while it runs. The first beat after reset
+       starts a fragment.
 
 For example, port 2 starts at counter 0x18 and receives one-beat fragments of 5, 6 and 2 bytes with
 key index 1, the last with ``in_lf``, and a fragment of port 3 (the same SRAM address in the other

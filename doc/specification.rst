@@ -98,45 +98,56 @@ than 50 ps of slew at the slow corner then gets the next larger cell of its kind
 allows 60 ps at the clock pins at the typical corner.
 
 Once the tree is built the SDC is read again, so that the port budgets count from the mean
-arrival, and setup and hold are repaired at the slow and fast corners with 10 ps of hold margin. In
-run 9 the mean arrival at the registers after global route is 807 ps at the slow corner and 501 ps
-at the fast corner. The long tree makes the 5% derate expensive. Two registers whose branches part
-near the root see up to 80 ps of pessimism, and in run 9 hold repair after the tree added 14,381
-buffers (counted in run 16), mostly on scan paths between such registers. With the chains grouped
-by clock gate it adds about 3,600 (runs 16 and 19). Global route then repairs setup only. Its hold
-repair routes each new buffer at once, and in run 19 it slowed to one buffer every two minutes once
-a reroute had left overflow behind, so hold is left to the tree stage and, after detailed routing,
-to the threshold swaps or the ECO. In run 19's trial that left 18.3 ps of setup and 23.4 ps of hold
-missed after detailed routing, more than the swaps mend, so the ECO routes the block a second
-time. A bounded hold repair at global route is still to be found.
+arrival. In run 9 the mean arrival at the registers after global route is 807 ps at the slow corner
+and 501 ps at the fast corner. The long tree makes the 5% derate expensive. Two registers whose
+branches part near the root see up to 80 ps of pessimism, and in run 9 hold repair after the tree
+added 14,381 buffers (counted in run 16), mostly on scan paths between such registers. With the
+chains grouped by clock gate it adds about 3,600 (runs 16 and 19).
+
+The tree stage repairs setup and hold at the slow and fast corners with estimated parasitics, and
+global route repairs setup only. Hold repair at global route routes each new buffer at once, and in
+run 19 it slowed to one buffer every two minutes once a reroute had left overflow behind. Hold is
+therefore repaired at the tree stage and, after detailed routing, by the threshold swaps or the ECO.
+A bounded hold repair at global route is still to be found.
+
+Setup is repaired with 20 ps to spare wherever the flow repairs it before routing (at the
+floorplan, the tree stage and global route), and hold with 25 ps to spare at the tree stage
+(``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN`` in ``flow/config.mk``). The margins cover what
+detailed routing and extraction take away. In run 19's trial, repaired with no setup margin and
+10 ps of hold margin, the worst setup slack fell from 0.0 ps after global route to -18.3 ps after
+detailed routing, and the worst hold slack from +7.2 ps after the tree stage to -23.4 ps. That is
+more than the threshold swaps mend, so the ECO's changes would have needed a second detailed
+route. No run has been made with the new margins yet.
 
 The tree builder leaves the port registers up to 100 ps from the mean arrival (run 13), because the
 delay chains that balance the ungated flops and the ingress gate against the engine gates are sized
 from its own latency estimate. The tree stage therefore corrects them as soon as the SDC counts from
-the built tree (``flow/port_clock.tcl``, called from ``flow/cts.tcl``). A late subtree of port
-registers is moved to a net further up its own delay chain, whose arrival is earlier by the shift
-that brings its port registers nearest the mean at the slow and fast corners, and the chain buffers
-that are left without a load are removed. An early port register gets a short chain of ``BUFx4f``
-buffers of its own ahead of its clock pin. Only the outermost late subtrees move in one pass, and the
-next pass measures again. The stage aims at 30 ps with estimated parasitics, which leaves room for
-the typical corner and for routing. The first flops of the scan chains are port registers too,
-because ``scan_in`` has a budget in functional mode. On run 16's placement (run 19's trial) the built
-tree left 11 port registers over 50 ps at SS, the worst 92 ps late. The stage moved four subtrees
-(the two groups of ungated flops about 90 ps earlier, the ingress branch 45 ps and one leaf of the
-block clock 33 ps earlier), delayed four engine registers, and left every port register within
-29.0 ps of the mean at SS, 20.2 ps at TT and 18.2 ps at FF (run 19, estimated parasitics).
+the built tree and before its timing repair (``flow/port_clock.tcl``, called from ``flow/cts.tcl``).
+A late subtree of port registers is moved to a net further up its own delay chain, whose arrival is
+earlier by the shift that brings its port registers nearest the mean at the slow and fast corners,
+and the chain buffers that are left without a load are removed. An early port register gets a short
+chain of ``BUFx4f`` buffers of its own ahead of its clock pin. Only the outermost late subtrees move
+in one pass, and the next pass measures again. The stage aims at 30 ps with estimated parasitics,
+which leaves room for the typical corner and for routing. The first flops of the scan chains are
+port registers too, because ``scan_in`` has a budget in functional mode. On run 16's placement (run
+19's trial) the built tree left 11 port registers over 50 ps at SS, the worst 92 ps late. The stage
+moved four subtrees (the two groups of ungated flops about 90 ps earlier, the ingress branch 45 ps
+and one leaf of the block clock 33 ps earlier), delayed four engine registers, and left every port
+register within 29.0 ps of the mean at SS, 20.2 ps at TT and 18.2 ps at FF (run 19, estimated
+parasitics).
 
 The ECO on the routed database (``flow/eco.tcl``) measures again with extracted parasitics. It moves
 the tree in the same way only where a port register lies beyond 40 ps at SS or FF, and repairs slew,
-setup and hold only where setup misses by more than 15 ps or hold by more than 10 ps. Smaller misses
-are left to the threshold swaps that follow (see Timing), which keep the routing. The ECO runs in
-two sessions. The first extracts the routed database, makes the changes and writes them as a change
-list. The second plays the list on the router's database, in which nothing has been extracted,
-because extraction rewrites the routed wires and the router would then start every net again. A
-detailed route that kept the untouched wires stopped on a pin without an access point twice (run
-15), so every signal wire is taken out and routed again from the guides, which takes as long as the
-first detailed route (2 h 40 min in run 15). An empty change list leaves the routed database as it
-is, and the flow goes on to the swaps.
+setup and hold only where setup misses by more than 15 ps or hold by more than 10 ps. That repair
+works with 5 ps of setup and 8 ps of hold to spare. Smaller misses are left to the threshold swaps
+that follow (see Timing), which keep the routing. The ECO runs in two sessions. The first extracts
+the routed database, makes the changes and writes them as a change list. The second plays the list
+on the router's database, in which nothing has been extracted, because extraction rewrites the
+routed wires and the router would then start every net again. A detailed route that kept the
+untouched wires stopped on a pin without an access point twice (run 15), so every signal wire is
+taken out and routed again from the guides, which takes as long as the first detailed route (2 h 40
+min in run 15). An empty change list leaves the routed database as it is, and the flow goes on to
+the swaps.
 
 Modes
 -----
@@ -662,12 +673,14 @@ different banks, and a read of port 3 must never take the write-back entry of po
 
 An end context is written to its SRAM bank in the cycle after its beat leaves the context stage, and
 context writes from configuration go the same way, so the SRAM is written in stream order. The
-write-back always wins its bank, and one entry is therefore enough. A read of that bank waits one
-cycle, also when the read itself will be skipped, and ``in_ready`` can be low for that cycle. With
-48-byte fragments this does not happen. The SRAM read may be skipped only when the beat just ahead
-ends a fragment of the same port or writes the context of that port, because the running context or
-the write-back entry then holds the newest copy. A running context of the same port is not enough
-by itself, since a beat of another port that is still ahead of the read can replace it.
+write-back always wins its bank, and one entry is therefore enough. A read of that bank waits for
+each write-back on it, also when the read itself will be skipped, and ``in_ready`` can be low
+meanwhile. Behind a run of one-beat fragments and context writes of the same bank the wait can last
+up to three cycles. With 48-byte fragments it does not happen. The SRAM read may be skipped only
+when the beat just ahead ends a fragment of the same port or writes the context of that port,
+because the running context or the write-back entry then holds the newest copy. A running context of
+the same port is not enough by itself, since a beat of another port that is still ahead of the read
+can replace it.
 
 For example, one-beat fragments of ports 2, 4 and 2 arrive back to back. The second fragment of
 port 2 finds the end context of the first neither in the SRAM, which the write-back has not reached
@@ -677,11 +690,12 @@ Tail forwarding
 ---------------
 
 The coalescer follows the same idea for tails. It fetches the tail of a fragment or an error close
-as soon as the descriptor arrives, and up to three descriptors can be fetched ahead of their data.
-A tail write goes to the SRAM in the cycle after the last word of the fragment that leaves the tail,
+as soon as the descriptor arrives, and up to three descriptors can be fetched ahead of their data. A
+tail write goes to the SRAM in the cycle after the last word of the fragment that leaves the tail,
 and it is pending in that cycle only. In that cycle every fetched entry of the same port takes the
 written bytes, and the pending write wins over read data that return in the same cycle. A tail write
-goes before a tail read on the same bank, and the read waits a cycle.
+goes before a tail read on the same bank, and the read waits until no tail write is pending on that
+bank.
 
 A tail write stores the unfinished line of the port in both SRAMs of its bank at address
 ``port[8:1]``, with byte ``i`` of the line in bits ``8i+7:8i`` of {tail1, tail0} or {tail3, tail2}.
@@ -720,12 +734,12 @@ An engine keeps its results until the collector takes them, and the engines also
 keystream buffer. The collector takes blocks in load order, guided by a small queue of engine
 numbers. The dispatcher loads at most one block a cycle and chooses the engine as follows:
 
-#. the lowest-numbered engine with a free slot, which keeps idle engines gated at part load, but
-   not the engine loaded two cycles earlier while another engine has a free slot (its two slots
-   share one round stage, so that block would wait a cycle for its phase);
-#. with every slot busy, the lowest-numbered engine whose input register is empty and whose oldest
-   block is in its last two rounds;
-#. otherwise the block waits in the dispatcher.
+#. The lowest-numbered engine with a free slot, which keeps idle engines gated at part load. The
+   engine loaded two cycles earlier is skipped while another engine has a free slot, because its
+   two slots share one round stage and the block would wait a cycle for its phase.
+#. With every slot busy, the lowest-numbered engine whose input register is empty and whose oldest
+   block is in its last two rounds.
+#. Otherwise the block waits in the dispatcher.
 
 The second rule matters at saturation. A block parked behind a young block would finish late, and
 since the collector takes blocks in load order it would hold back every later block and leave their
@@ -774,7 +788,7 @@ Memories
      - fakeram_256x128
      - 16.72 x 84.0
      - Key slot 0 and 1 of each ONU
-     - One read, none for clear text
+     - One read for key index 1 or 2, none otherwise
    * - ctx0, ctx1
      - fakeram_256x64
      - 16.72 x 42.0
@@ -784,7 +798,7 @@ Memories
      - fakeram_256x128
      - 16.72 x 84.0
      - Tails, {tail1, tail0} for even ports and {tail3, tail2} for odd ports
-     - One read unless forwarded or empty, one write
+     - One read unless forwarded or empty, one write when bytes are left in the tail
    * - ofifo
      - fakeram7_64x256
      - 33.25 x 46.8
@@ -926,8 +940,9 @@ it gives a core box of 274.374 x 219.510 um and a notch of 137.214 x 87.750 um. 
 rows (1.08 um) rings the core, keeps the edge rails and their vias inside the outline and holds the
 pins, so the outline is 276.534 x 221.670 um (61,299 um^2) with its inner corner at (139.320,
 133.920) um. Run 5 measured 52.0% over the 48,187 um^2 L. The first estimate of
-8,100 um^2 of cells gave 243.0 x 194.4 um; one engine alone is more than twice the estimate (see
-Size). The die in the DEF is the bounding box. The notch has no rows, a hard placement blockage,
+8,100 um^2 of cells gave only 243.0 x 194.4 um, because one engine alone is more than twice the
+estimate (see Size). The die in the DEF is the bounding box. Each arm of the core is 137.2 um wide,
+and the lower arm is 131.8 um tall. The notch has no rows, a hard placement blockage,
 routing obstructions on M1 to M9 that start on its edges (on M4 and M5, which carry the ingress
 pins, 0.1 um inside them), no power grid, and no pins except the ingress pins on its inner edges.
 
@@ -954,13 +969,13 @@ halo, and at least 8 um is left where pins face a neighbour.
 
 * The key and context SRAMs stand flush against the top edge from the left, in the order key0,
   key1, ctx0, ctx1, mirrored so that their pins face right toward the front end. The row takes
-  90.9 um of the 121.5 um arm width.
+  90.9 um of the 137.2 um arm width.
 * The engines fill the left arm below them, with the dispatcher and collector on the side toward
   the notch. The 128-bit load and keystream buses then cross the arm once.
 * The tail SRAMs stand flush with the bottom and right edges of the lower arm in two facing
   pairs, {tail0, tail1} and {tail2, tail3}. Each pair faces across a 12 um channel that holds
-  the read and write registers of that bank. The four take 94.9 um of the 121.5 um arm width
-  and 84 um of its 116.6 um height.
+  the read and write registers of that bank. The four take 94.9 um of the 137.2 um arm width
+  and 84 um of its 131.8 um height.
 * The lower arm cannot also hold the ofifo. The ofifo stands in the lower right of the left
   arm, 8 um from the arm boundary, with its pins facing right toward the coalescer and a 20 um
   band below it for the egress registers.
@@ -1007,7 +1022,8 @@ in a checkerboard, each on a 20 um landing pad. This is an assumption that the i
 state. The M8 and M9 straps are 2.0 um wide on a 10 um pitch, with the nets alternating every 5 um.
 A 20 um pad then covers two straps of each net on both layers, whichever rail the bump carries. The
 M9 straps under each pad are the feed points. The supply pins of the SRAMs are M4 bars, reached from
-the M5 straps that cross them.
+the M5 straps that cross them. Signals are routed on M2 to M7, so M1 holds only the cell pins and
+the followpins, and M8 and M9 carry only the grid.
 
 Clock and scan
 --------------
@@ -1059,10 +1075,11 @@ uncertainty:
      - Enters only the enables of the egress and skid registers
 
 After an SRAM read, 240 ps of clock-to-output leaves 730 ps for logic in that cycle. Any wire longer
-than about 80 um (the load bus, the keystream bus and the line bus) has a register at each end. LVT
-is the default threshold, SLVT is kept under 25% of cells against the limit of 32%, and RVT recovers
-leakage off the critical paths. At the trial netlist, placed timing at the slow corner with scan
-flops, gates, the derate and the uncertainty must be within 50 ps of the period.
+than about 80 um (the load bus, the keystream bus and the line bus) has a register at each end.
+Synthesis maps to LVT and RVT cells only, with LVT first, so flops and clock buffers are LVT. SLVT
+cells come only from the repair steps and the threshold swaps, on the paths that need them (0.72% of
+cells in run 15, against the limit of 32%). At the trial netlist, placed timing at the slow corner
+with scan flops, gates, the derate and the uncertainty must be within 50 ps of the period.
 
 Every output port is driven through a buffer of its own, so that the block's timing does not
 depend on the load outside. The flow's port buffering misses the scan outputs, which are stitched
@@ -1125,7 +1142,7 @@ at the pins of the tail SRAMs in order.
      - ``FIGURE saturation_gbps``, at least 49.77
    * - latency
      - All start offsets 0 to 15 and all tail lengths 0 to 31, one fragment at a time
-     - ``FIGURE latency_cycles``, at most 30 (the design's worst case; the limit is 32)
+     - ``FIGURE latency_cycles``, at most 30 (the design's worst case, against the limit of 32)
 
 The hazards run holds directed cases for the hazards of the design review:
 
