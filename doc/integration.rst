@@ -310,7 +310,7 @@ net, and the nets alternate every 5 um:
      - y = 12.5 to 212.5
      - x = 8.908 to 273.5 up to y = 122.5, and 8.908 to 133.5 in the left arm above
 
-M8 and M9 carry only the grid of the block, and its signals are routed on M1 to M7. The chip must
+M8 and M9 carry only the grid of the block, and its signals are routed on M2 to M7. The chip must
 not route over the block on M8 or M9.
 
 Static IR drop may be 2.4% on each rail at full-load power, which is the specification's 3% at 1.25
@@ -537,8 +537,8 @@ their order is the one in the delivered netlist, which changes with each layout.
 
 ``scan_en`` opens all clock gates, and each scan flop then loads the flop before it on its chain.
 ``scan_en`` must change only while ``clk`` is stopped. Sign-off holds it constant in each mode (0 in
-``func``, 1 in ``shift``), so its transitions are timed only by the implementation flow, against
-``clk`` with the 500 ps budget.
+``func``, 1 in ``shift``), so its transitions are timed only by the implementation flow. Its setup
+paths into ``clk`` are false there, and only hold is timed.
 
 The ASAP7 SDFH flop has only an inverting output (QN), and each flop feeds its QN to the scan input
 of the next. Data are therefore inverted at each flop of a chain, and the pattern generator must

@@ -36,7 +36,8 @@ stopped with an error, so there is no routed database, GDS or whole sign-off run
      - 15,149
 
 Global route had no overflow (M2 36.5%, M3 34.8%, M4 22.6%, M5 8.8%, M6 12.8%). Hold repair added
-12,868 buffers after the tree and 1,236 at global route. The worst clock-pin slew at the registers
+12,868 buffers after the tree and 1,236 at global route (repair's own counts; run 16 counted
+14,381 hold buffers by instance name in this database). The worst clock-pin slew at the registers
 is 58.4 ps at SS, and the mean clock arrival 807 ps at SS and 501 ps at FF (run 10 has the causes).
 The global-route database is timing-clean with estimated parasitics. No supply pin is unconnected
 at placement or global route (8,986 before ``flow/connect.tcl``).

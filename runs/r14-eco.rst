@@ -23,8 +23,8 @@ Causes
 ======
 
 Port registers. The budgets count from the mean clock arrival, and three groups sat late: the
-five ungated flops (``reset_stage1_q``, the ingress valid and ``in_ready`` flops, the egress skid
-valid and ``out_valid``) at +90 to +100 ps at SS, and the 186 ingress registers behind the ingress
+flops at the root of the core and block clocks (``reset_stage1_q``, the ingress valid and
+``in_ready`` flops, the egress skid valid and ``out_valid``) at +90 to +100 ps at SS, and the 186 ingress registers behind the ingress
 gate at +65 to +78 ps. Each group hangs below a chain of delay buffers that the tree builder sized
 from its own latency estimate (24 buffers ahead of the core-clock flops, 17 ahead of the ingress
 gate). Two engine flops that end scan chains sat 40 to 85 ps early.

@@ -59,8 +59,8 @@ The hold buffers are counted as instances named ``hold*`` in the database, since
 repair_timing prints (RSZ-0032, 956 in this run) stays below what the database holds. Chains 3
 and 4 carry 11 to 13 mm of wire each against 4.5 to 5 mm for the others, because they hold the
 payload queue's 32 entries and the block gate's 267 ungrouped flops, which are spread over the die.
-Nothing on the chain ends is critical, since ``scan_in`` and ``scan_out`` have budgets of 400 and
-500 ps in a 10 ns shift cycle.
+Nothing on the chain ends is critical, since ``scan_in`` and ``scan_out`` have budgets of
+5,000 ps in the 10 ns shift cycle.
 
 The scan shift check passed on the placed database (eight chains, no wrong bit), and failed as
 expected with one flop moved between two chain lists (833 and 844 wrong bits). ``check_layout.py``

@@ -113,7 +113,7 @@ The change list was not played and routed in this session, so run 19 has no fina
 
 The picture is the trial's routed database before the ECO (``scripts/layout_picture.py``). The
 open items stand in ``signoff/pending`` under the key ``make-signoff``. Run 13,
-with hold repaired at global route, left -6.9 ps of setup and -10.5 ps of hold at the same point.
+with hold repaired at global route, left -6.9 ps of setup and -4.4 ps of hold at FF in the flow's final report, and -9.4 ps of hold in sign-off.
 
 Fix
 ===
