@@ -58,6 +58,17 @@ set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 500 $control_outputs
 set_output_delay {*}$outside -min 0 $control_outputs
 
+# Input hold margin of the tree stage's repair
+# Routing moved the port registers' clock arrival by up to 30 ps against the tree stage's
+# estimate, and the ingress skid registers and the reset synchronizer missed hold from their
+# ports by up to 23 ps after routing (run 19). The tree stage therefore repairs input hold
+# with this margin beyond sign-off's budget, and sets the budget back afterwards. scan_en
+# and test_mode are left out, since they only change while the clock is stopped.
+set hold_margin_inputs [concat $ingress_inputs $egress_inputs [get_ports {rst_n scan_in[*]}]]
+if {[info exists ::input_hold_margin]} {
+  set_input_delay {*}$outside -min [expr {-$::input_hold_margin}] $hold_margin_inputs
+}
+
 # scan_en and test_mode change only while clk is stopped, so their setup paths into clk
 # registers and clock gates are not real. Once the tree is built they count from the mean
 # arrival, which is later than the clock at the gates near the root, and would take over

@@ -25,15 +25,15 @@ export ADDITIONAL_LIBS = $(foreach master,$(SRAM_MASTERS),$(LIB_DIR)/$(master).l
 
 # Timing repair at both corners, with margins for the difference between the flow's
 # estimated parasitics and extraction after detailed routing. In run 19 the worst setup
-# slack fell from 0.7 ps after the tree and 0.0 ps after global route to -18.3 ps after
-# detailed route, and the worst hold slack from 7.2 ps (fast corner, repaired with 10 ps
-# to spare) to -23.4 ps. The threshold swaps after routing mend only misses of a few
-# picoseconds, and anything larger costs a second detailed route.
+# slack fell from 0.0 ps after global route to -18.3 ps after detailed route, and hold on
+# scan inputs from 10 ps after the tree to -12 ps. The threshold swaps after routing took
+# that setup miss to +4.6 ps, but they cannot delay a scan input that its neighbour's
+# output drives directly. Input ports get their own hold margin in the flow's SDC.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 25
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 
 # report_checks never ends on a path whose input selects the clock ahead of its reference pin
 export SKIP_REPORT_METRICS = 1

@@ -225,6 +225,7 @@ if {![info exists ::sram_clock_nets]} {
 
   # Port budgets now count from the built tree
   set ::clock_tree_built 1
+  set ::input_hold_margin 20.0
   source $::env(XDC_FLOW_SDC)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -246,7 +247,13 @@ if {![info exists ::sram_clock_nets]} {
   set stage cts_built
   source [file join [file dirname [info script]] stage_report.tcl]
 
-  repair_timing_helper
+  # Hold is repaired in a call of its own with no setup margin. With the setup margin in the
+  # same call, repair refused every hold buffer on a driver whose other loads had less setup
+  # slack than the margin, and left 43 ps of hold on scan inputs (run 20).
+  repair_timing_helper -setup
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+  set_input_delay {*}$outside -min 0 $hold_margin_inputs
+  unset ::input_hold_margin
   detailed_placement
   source [file join [file dirname [info script]] connect.tcl]
   check_placement -verbose

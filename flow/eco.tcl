@@ -48,16 +48,17 @@ source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] port_clock.tcl]
 
 # Port registers against the mean arrival
-# The limit is 5% of the period at every corner. The tree stage aims at 30 ps. Only a
-# register beyond 40 ps here, which leaves room for the typical corner and for sign-off's
-# extraction, makes this ECO move the tree, and then it aims at 35 ps.
+# The limit is 5% of the period at every corner. The tree stage aims at 30 ps, and routing
+# took the worst register to 42.6 ps in run 19. Only a register beyond 45 ps here, which
+# leaves 5 ps for sign-off's extraction, makes this ECO move the tree, since that costs a
+# second detailed route. It then aims at 35 ps.
 set ::port_limit 50.0
 set ::port_aim 35.0
 set ::clock_delay_prefix eco_clkdelay_
 set registers [port_registers]
 set offsets [port_offsets $registers]
 report_port_offsets "Before the ECO" $offsets
-if {[worst_port_offset $offsets] > 40.0} {
+if {[worst_port_offset $offsets] > 45.0} {
   balance_port_registers $registers
 }
 
