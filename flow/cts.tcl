@@ -225,7 +225,6 @@ if {![info exists ::sram_clock_nets]} {
 
   # Port budgets now count from the built tree
   set ::clock_tree_built 1
-  set ::input_hold_margin 20.0
   source $::env(XDC_FLOW_SDC)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -247,10 +246,13 @@ if {![info exists ::sram_clock_nets]} {
   set stage cts_built
   source [file join [file dirname [info script]] stage_report.tcl]
 
-  # Hold is repaired in a call of its own with no setup margin. With the setup margin in the
-  # same call, repair refused every hold buffer on a driver whose other loads had less setup
-  # slack than the margin, and left 43 ps of hold on scan inputs (run 20).
+  # With 20 or 25 ps of margin in one call, hold repair left a scan input at -43 ps that a
+  # margin of 10 ps had mended (runs 19 and 20). Hold is therefore repaired first with 10 ps
+  # and then with the full margin, and input ports get their own margin in the second call.
   repair_timing_helper -setup
+  repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
+  set ::input_hold_margin 20.0
+  set_input_delay {*}$outside -min [expr {-$::input_hold_margin}] $hold_margin_inputs
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
   set_input_delay {*}$outside -min 0 $hold_margin_inputs
   unset ::input_hold_margin

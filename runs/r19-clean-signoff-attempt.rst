@@ -115,11 +115,36 @@ The picture is the trial's routed database before the ECO (``scripts/layout_pict
 open items stand in ``signoff/pending`` under the key ``make-signoff``. Run 13,
 with hold repaired at global route, left -6.9 ps of setup and -4.4 ps of hold at FF in the flow's final report, and -9.4 ps of hold in sign-off.
 
+Threshold swaps on the trial
+============================
+
+Later, ``flow/eco_swap.tcl`` ran alone on the trial's routed database (8 threads, 10 minutes), and
+a fresh session timed its result with extraction (run 19c). The swaps alone took setup from -18.3
+to +4.6 ps. They changed 662 cells, 236 to a faster threshold and 417 to a slower one, and 10
+drivers to SLVT for slew. Eight hold endpoints were left:
+
+.. code-block:: text
+
+   [INFO FLW-0720] swapped_fresh slow setup worst slack      4.6 ps  tns        0.0 ps
+   [INFO FLW-0720] swapped_fresh slow hold  worst slack     -7.9 ps  tns      -14.4 ps
+   [INFO FLW-0720] swapped_fresh fast hold  worst slack    -10.2 ps  tns      -35.1 ps
+   u_ingress.skid_data_q[43]$_DFFE_PP_/D                       -10.21 (VIOLATED)
+   u_coalesce.entry_data_q[2][211]$_DFFE_PP_/SI                 -6.79 (VIOLATED)
+   u_ingress.skid_data_q[32]$_DFFE_PP_/D                        -5.83 (VIOLATED)
+   u_coalesce.entry_data_q[2][192]$_DFFE_PP_/SI                 -4.58 (VIOLATED)
+   reset_stage1_q$_DFF_P_/D                                     -4.02 (VIOLATED)
+
+Six of them come from input ports, which the flow repaired against a budget that counts from the
+mean arrival, while routing moved the registers' clock by up to 30 ps. The other two are scan
+inputs that the neighbouring flop's output drives with no cell between, which no threshold swap can
+delay.
+
 Fix
 ===
 
-Hold repair at global route is needed after all, and a global route that stalls in it cannot be
-used either. The next attempt has to bound that repair (for example to the endpoints that miss
-hold rather than the 10 ps margin, which the stall was chasing) and keep setup margin at global
-route, so that detailed routing lands inside the swaps' reach. Until then ``flow/groute_repair.tcl``
-leaves hold to the tree stage and the routed ECO, which costs the second detailed route.
+The setup loss after routing is within the swaps' reach. Hold is not, for input ports and for scan
+inputs with no cell on the path. The tree stage now repairs hold with 20 ps to spare (10 before),
+and input ports with a further 20 ps, which the SDC gives the tree stage's repair only
+(``constraints/flow.sdc``, ``flow/cts.tcl``). Setup is repaired with 10 ps to spare. The ECO moves the
+tree only for a port register beyond 45 ps, since routing left one at 42.6 ps. Global route keeps
+setup repair only. Runs 20 and 21 try this.
