@@ -222,3 +222,25 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - 14,275 (global route)
      - port registers within 43 ps after routing; hold and setup beyond the swaps, ECO of 331
        cells (269 hold buffers) and 636 nets to route again, not routed (r19-clean-signoff-attempt.rst)
+   * - 19c
+     - cd97da1 (``flow/eco_swap.tcl`` as at b143768)
+     - threshold swaps alone on run 19b's routed database, timed in a fresh session
+     - +4.6 (routed, extracted)
+     - 0.0
+     - -7.9 (SS), -10.2 (FF), routed
+     - n/a
+     - n/a
+     - 14,275 (swaps keep area)
+     - 662 swaps; eight hold misses left, six from input ports and two on scan inputs with no
+       cell on the path (r19-clean-signoff-attempt.rst)
+   * - 20
+     - 331ef14
+     - ``make signoff`` from a clean checkout, stopped in global route
+     - +20.4 (tree stage)
+     - 0.0
+     - -42.9 (SS), -39.6 (FF), tree stage
+     - n/a
+     - n/a
+     - 15,112 (tree stage)
+     - one repair call with 20 ps of setup and 25 ps of hold margin: 12,117 hold buffers, a scan
+       input left at -43.3 ps (r20-repair-margins.rst)
