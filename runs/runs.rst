@@ -223,7 +223,7 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - port registers within 43 ps after routing; hold and setup beyond the swaps, ECO of 331
        cells (269 hold buffers) and 636 nets to route again, not routed (r19-clean-signoff-attempt.rst)
    * - 19c
-     - cd97da1 (``flow/eco_swap.tcl`` as at b143768)
+     - b143768 (``flow/eco_swap.tcl`` unchanged since a86e10a)
      - threshold swaps alone on run 19b's routed database, timed in a fresh session
      - +4.6 (routed, extracted)
      - 0.0
