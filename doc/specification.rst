@@ -110,14 +110,21 @@ run 19 it slowed to one buffer every two minutes once a reroute had left overflo
 therefore repaired at the tree stage and, after detailed routing, by the threshold swaps or the ECO.
 A bounded hold repair at global route is still to be found.
 
-Setup is repaired with 20 ps to spare wherever the flow repairs it before routing (at the
-floorplan, the tree stage and global route), and hold with 25 ps to spare at the tree stage
+Setup is repaired with 10 ps to spare wherever the flow repairs it before routing (at the
+floorplan, the tree stage and global route), and hold with 20 ps to spare at the tree stage
 (``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN`` in ``flow/config.mk``). The margins cover what
 detailed routing and extraction take away. In run 19's trial, repaired with no setup margin and
 10 ps of hold margin, the worst setup slack fell from 0.0 ps after global route to -18.3 ps after
-detailed routing, and the worst hold slack from +7.2 ps after the tree stage to -23.4 ps. That is
-more than the threshold swaps mend, so the ECO's changes would have needed a second detailed
-route. No run has been made with the new margins yet.
+detailed routing, and the worst hold slack from +7.2 ps after the tree stage to -23.4 ps. The
+threshold swaps alone took that setup miss to +4.6 ps, but left hold misses on input ports and on
+scan inputs that the neighbouring flop drives with no cell between (run 19c).
+
+Hold is repaired in two calls. The first keeps 10 ps to spare, the second 20 ps, and in the second
+the input ports (data, ``out_ready``, ``rst_n`` and ``scan_in``) carry a further 20 ps beyond their
+budget, since routing moved the port registers' clock by up to 30 ps against the estimate. The SDC
+gives that port margin to this call only. With 20 or 25 ps in one call, repair left one scan
+input at -43 ps that the 10 ps call mends (run 20). On run 21 the two calls added 1,335 and 9,845
+buffers and left hold at +22.5 ps at SS and +13.3 ps at FF with estimated parasitics.
 
 The tree builder leaves the port registers up to 100 ps from the mean arrival (run 13), because the
 delay chains that balance the ungated flops and the ingress gate against the engine gates are sized
@@ -137,7 +144,7 @@ register within 29.0 ps of the mean at SS, 20.2 ps at TT and 18.2 ps at FF (run 
 parasitics).
 
 The ECO on the routed database (``flow/eco.tcl``) measures again with extracted parasitics. It moves
-the tree in the same way only where a port register lies beyond 40 ps at SS or FF, and repairs slew,
+the tree in the same way only where a port register lies beyond 45 ps at SS or FF, and repairs slew,
 setup and hold only where setup misses by more than 15 ps or hold by more than 10 ps. That repair
 works with 5 ps of setup and 8 ps of hold to spare. Smaller misses are left to the threshold swaps
 that follow (see Timing), which keep the routing. The ECO runs in two sessions. The first extracts
