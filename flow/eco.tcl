@@ -48,17 +48,18 @@ source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] port_clock.tcl]
 
 # Port registers against the mean arrival
-# The limit is 5% of the period at every corner. The tree stage aims at 30 ps, and routing
-# took the worst register to 42.6 ps in run 19. Only a register beyond 45 ps here, which
-# leaves 5 ps for sign-off's extraction, makes this ECO move the tree, since that costs a
-# second detailed route. It then aims at 35 ps.
+# The limit is 5% of the period at every corner, and sign-off judges it. The tree stage aims
+# at 30 ps, and routing took the worst register to 42.6 ps in run 19 and 45.4 ps in run 21.
+# Only a register beyond 48 ps here makes this ECO move the tree, since the move costs a
+# second detailed route of about three hours. It then aims at 35 ps. In run 21 the move
+# for 45.4 ps took setup from -4.1 to -38.6 ps and hold from +1.8 to -7.6 ps.
 set ::port_limit 50.0
 set ::port_aim 35.0
 set ::clock_delay_prefix eco_clkdelay_
 set registers [port_registers]
 set offsets [port_offsets $registers]
 report_port_offsets "Before the ECO" $offsets
-if {[worst_port_offset $offsets] > 45.0} {
+if {[worst_port_offset $offsets] > 48.0} {
   balance_port_registers $registers
 }
 
