@@ -379,7 +379,7 @@ last column names the check that now covers it.
      - Major
      - The clock tree stage balances the port registers with estimated parasitics and adds the
        scan outputs' port buffers, which the ECO used to add. The ECO moves the tree only for a
-       port register beyond 45 ps, and repairs only a setup miss over 15 ps or a hold miss over
+       port register beyond 48 ps, and repairs only a setup miss over 15 ps or a hold miss over
        10 ps. Anything less is left to the threshold swaps, and an empty change list skips the
        second route.
      - port registers at the tree stage (run 19), sign-off's port skew
@@ -419,11 +419,20 @@ last column names the check that now covers it.
      - Setup is repaired with 10 ps to spare at the floorplan, the tree stage and global route.
        Hold is repaired at the tree stage with 10 ps and then with 20 ps to spare, and input
        ports with a further 20 ps in the second call, so that the routed result stays within the
-       swaps' reach (run 19c: the swaps alone took setup from -18.3 to +4.6 ps).
-     - run 21 (``make signoff``)
+       swaps' reach (run 19c: the swaps alone took setup from -18.3 to +4.6 ps). The ECO moves
+       the tree only past 48 ps.
+     - run 21 (``make signoff``): setup -4.1 ps and hold +1.8 ps after routing, empty change
+       list, sign-off's slack check passes
    * - I11
      - Hold repair with 20 or 25 ps of margin in one call left a scan input at -43 ps after
        12,117 buffers, where a margin of 10 ps mends it.
      - Minor
      - Hold is repaired in two calls, with 10 ps and then with the full margin.
      - run 20 and its tree-stage trial, run 21's tree stage
+   * - I12
+     - No step of the flow checks the clock-pin slew at TT after routing. In run 21 one leaf
+       buffer stood about 25 um from its 12 loads, and they saw 62.5 ps against 60 ps.
+     - Major
+     - Open. The leaf buffer must be placed at its loads, or the ECO must size or swap a clock
+       driver whose pins exceed the limit at TT.
+     - sign-off's clocks check (fails on run 21)

@@ -8,10 +8,10 @@ occupies the notch in the upper right of the outline, and the packet buffer belo
 are in um in the block's frame, with the origin at the lower left corner of the outline and the
 block in orientation R0.
 
-The physical figures below are read from run 14's final database, and run 15 and the current flow
-build the same outline, pins and grid. The timing and power figures are those of run 15, the
-signed-off layout (SIGNOFF PASS with nothing pending). The release run will
-replace them.
+The physical figures below are read from run 14's final database, and runs 15 and 21 build the
+same outline, pins and grid. The timing and power figures are those of run 21, a ``make signoff``
+from a clean checkout, which passes every sign-off check but the clock-pin slew at TT (see Known
+limits and estimates). The release run will replace them.
 
 Outline
 =======
@@ -328,8 +328,8 @@ return to functional mode before traffic starts. The mux is placed by the placer
 placement of runs 9 to 14 it stands about 150 um from the clock pin.
 
 Behind the mux the block has its tree, with clock gates at block, engine and register-group
-level. The chip sees only the ``clk`` pin. Run 15's final tree, measured with sign-off's extracted
-parasitics at the register and SRAM clock pins, gives these figures:
+level. The chip sees only the ``clk`` pin. Run 21's final tree, measured with sign-off's extracted
+parasitics at the register and SRAM clock pins (``scripts/clock_tree.sh``), gives these figures:
 
 .. list-table::
    :header-rows: 1
@@ -340,17 +340,17 @@ parasitics at the register and SRAM clock pins, gives these figures:
      - Skew (ps)
      - Worst clock-pin slew (ps)
    * - SS
-     - 682.5
-     - 159.3
-     - 45.9
+     - 674.0
+     - 144.6
+     - 66.4
    * - TT
-     - 505.1
-     - 119.7
-     - 40.0
+     - 498.1
+     - 107.5
+     - 62.5
    * - FF
-     - 405.2
-     - 96.8
-     - 37.4
+     - 399.1
+     - 87.6
+     - 62.1
 
 The release run will replace these figures. ``clk`` was timed with a ``BUFx2_ASAP7_75t_R`` cell
 driving the pin, like the other inputs.
@@ -359,7 +359,7 @@ The port budgets count from the mean arrival of ``clk`` at the block's registers
 the early and the late arrival, at each corner. The chip tree must therefore bring ``clk`` to the
 pin one mean insertion delay ahead of the clock at the registers of the FEC decoder and the packet
 buffer that exchange data with the block. For example, at SS the edge must reach the ``clk`` pin
-682.5 ps before it reaches those registers (run 15). The FEC decoder then has the 400 ps budget of
+674.0 ps before it reaches those registers (run 21). The FEC decoder then has the 400 ps budget of
 ``in_data`` from its clock edge to the pin.
 
 The registers at the ports must lie within 50 ps (5% of the period) of that mean at each corner,
@@ -548,7 +548,7 @@ Power
 =====
 
 Power is taken at the typical corner with extracted parasitics, with the activity of each testbench
-workload from a simulation of the routed netlist. Run 15 gives these figures for the standard cells:
+workload from a simulation of the routed netlist. Run 21 gives these figures for the standard cells:
 
 .. list-table::
    :header-rows: 1
@@ -564,22 +564,22 @@ workload from a simulation of the routed netlist. Run 15 gives these figures for
      - 1.2%
    * - quarter_load
      - 25% of the line rate, fragments of 1 to 480 bytes over 64 ports
-     - 10.39
-     - 27.9%
+     - 10.36
+     - 27.8%
    * - full_load
      - 49.77 Gb/s of 48-byte fragments on alternating ports
-     - 37.26
+     - 37.21
      - 100%
 
 The SRAMs have no real power model, only placeholder tables in their Liberty views. We count 5 mW
 for each 256x128 or 64x256 macro and 3 mW for each 256x64 macro, which gives 6 x 5 + 5 + 2 x 3 =
-41 mW for the nine. A block at full load then draws 37.26 + 41 = 78.26 mW, and eight blocks 626 mW.
-The clock tree takes 7.91 mW of the standard cells' 37.26 mW at full load.
-Both are estimates. Sign-off's power check of run 15 counts the SRAMs from their placeholder Liberty
-tables and the estimates together, at 66.4 mW, and reads 103.7 mW at full load (830 mW for eight
-blocks). Its IR figures below rest on that power.
+41 mW for the nine. A block at full load then draws 37.21 + 41 = 78.21 mW, and eight blocks 626 mW.
+In run 15 the clock tree took 7.91 mW of the standard cells' 37.26 mW at full load.
+Both are estimates. Sign-off's power check of run 21 counts the SRAMs from their placeholder Liberty
+tables and the estimates together, at 66.4 mW, and reads 103.6 mW at full load (829 mW for eight
+blocks), of which the clock tree takes 7.88 mW. Its IR figures below rest on that power.
 
-The SRAM figures do not depend on activity. No SRAM is enabled in the idle run (run 15), so at idle
+The SRAM figures do not depend on activity. No SRAM is enabled in the idle run (run 21), so at idle
 they draw only leakage, for which there is no real model either. At idle the block gate stops the
 block clock one cycle after the last handshake, and most of what remains is the part of the tree
 above that gate, which keeps toggling while ``clk`` runs. Run 8, with ideal clocks at placement, had
@@ -591,15 +591,15 @@ Static IR drop at full-load power, against the limit of 2.4%:
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Analysis (run 15)
+   * - Analysis (run 21)
      - VDD
      - VSS
    * - Sign-off's IR check
      - 1.81%
-     - 1.68%
+     - 1.71%
    * - The project's full-load IR map
+     - 1.16%
      - 1.17%
-     - 1.15%
 
 Both rest on the SRAM power estimates and are estimates.
 
@@ -669,11 +669,13 @@ pick it at SS alone, so the two can name different registers, each close to the 
 Known limits and estimates
 ==========================
 
-* Run 15 is signed off, but it was assembled by hand from stages of an earlier flow. The current
-  flow (scan chains grouped by clock gate, port registers balanced at the clock tree stage, hold
-  repair left out of global route) has not yet been through a whole ``make signoff``.
-* The mean insertion delay is 682.5 ps at SS, against an aim of about 450 ps. A tree designed by
+* Run 21 is not signed off. The clock-pin slew at TT is 62.5 ps against ASAP7's 60 ps on the 12
+  registers of one leaf net (``clknet_4_7__leaf__088301_``), whose buffer stands about 25 um from
+  its loads. The next layout must move or strengthen that buffer. Run 15, the last layout with
+  SIGNOFF PASS, was assembled by hand from stages of an earlier flow.
+* The mean insertion delay is 674.0 ps at SS, against an aim of about 450 ps. A tree designed by
   level reached 522 ps in a prototype (run 18), which is not part of the flow.
+* The worst port register lies 45.4 ps from the mean arrival at SS, against the limit of 50 ps.
 * The clock mux is not glitch-free.
 * The bump array is an assumption of these notes, and the grid and the IR figures depend on it.
 * Power and IR drop rest on SRAM power estimates (41 mW in our figures, 66.4 mW in sign-off's)

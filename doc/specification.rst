@@ -144,7 +144,7 @@ register within 29.0 ps of the mean at SS, 20.2 ps at TT and 18.2 ps at FF (run 
 parasitics).
 
 The ECO on the routed database (``flow/eco.tcl``) measures again with extracted parasitics. It moves
-the tree in the same way only where a port register lies beyond 45 ps at SS or FF, and repairs slew,
+the tree in the same way only where a port register lies beyond 48 ps at SS or FF, and repairs slew,
 setup and hold only where setup misses by more than 15 ps or hold by more than 10 ps. That repair
 works with 5 ps of setup and 8 ps of hold to spare. Smaller misses are left to the threshold swaps
 that follow (see Timing), which keep the routing. The ECO runs in two sessions. The first extracts

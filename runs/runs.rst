@@ -244,3 +244,15 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - 15,112 (tree stage)
      - one repair call with 20 ps of setup and 25 ps of hold margin: 12,117 hold buffers, a scan
        input left at -43.3 ps (r20-repair-margins.rst)
+   * - 21
+     - ea3c1d9, cd97da1 from the tree stage, 1d2f539 from the ECO
+     - ``make signoff`` from a clean checkout (8 threads): detailed route 2 h 57 min, ECO change
+       list empty, threshold swaps, sign-off
+     - +8.4 (final report); sign-off's slack check passes
+     - 0.0
+     - +26.4 (SS), +1.3 (FF), final report
+     - 0
+     - 0 (router), sign-off's drc passes
+     - 14,993
+     - SIGNOFF FAIL on clock-pin slew at TT alone (62.5 ps against 60 ps, 12 pins); port
+       registers within 45.4 ps; 13,473 hold buffers (r21-make-signoff.rst)
