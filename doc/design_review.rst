@@ -433,6 +433,6 @@ last column names the check that now covers it.
      - No step of the flow checks the clock-pin slew at TT after routing. In run 21 one leaf
        buffer stood about 25 um from its 12 loads, and they saw 62.5 ps against 60 ps.
      - Major
-     - Open. The leaf buffer must be placed at its loads, or the ECO must size or swap a clock
-       driver whose pins exceed the limit at TT.
+     - Open. The leaf buffer's SLVT twin alone gives 61.1 ps (run 21b), so the buffer must be
+       placed at its loads, or a buffer added near them.
      - sign-off's clocks check (fails on run 21)

@@ -133,7 +133,10 @@ map). The 12 pins over the limit are all the loads of ``clknet_4_7__leaf__088301
 ``BUFx12_ASAP7_75t_L`` stands at (72.3, 177.9) um, and its loads lie between x 95.4 and 102.9 um
 and y 187.4 and 195.8 um, so the leaf runs about 25 um before its first load. The tree stage
 estimated the worst clock pin at 58.5 ps at TT, and the threshold swaps mend slew on data nets only.
-The leaf buffer must move to its loads, or take a stronger or faster twin, in the next layout.
+Its SLVT twin, which keeps the footprint and the wires, was tried on a copy of the final database
+with sign-off's parasitics (run 21b, ``scripts/clock_tree.sh``): the worst pin fell only from 62.5
+to 61.1 ps at TT, since the wire sets the slew. The leaf buffer must therefore move to its loads,
+or a buffer be added near them, which needs a routed ECO or a new layout.
 
 Run 15 against run 21
 =====================

@@ -256,3 +256,14 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - 14,993
      - SIGNOFF FAIL on clock-pin slew at TT alone (62.5 ps against 60 ps, 12 pins); port
        registers within 45.4 ps; 13,473 hold buffers (r21-make-signoff.rst)
+   * - 21b
+     - f1c0f68
+     - run 21's final database with the slow leaf buffer swapped to SLVT, clock figures only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 14,993
+     - clock-pin slew at TT 61.1 ps against 62.5 ps, still over 60 ps; the wire sets the slew
+       (r21-make-signoff.rst)
