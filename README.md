@@ -28,23 +28,23 @@ to 1d2f539 (the ECO moves the tree only beyond 48 ps), which stopped a second de
 could not end within the session. Each change reached only the stages after it, whose keys
 changed, and no stage was taken from an earlier build (run 21 record).
 
-Each figure below is from run 21 (layout and checks at cd97da1 and 1d2f539, `runs/r21-make-signoff.rst`)
-unless it names another run.
+Each figure below names its run and commit (run 21: `runs/r21-make-signoff.rst`). The one target
+not met, the clock-pin slew, stands in `signoff/pending`, and the open items follow the table.
 
-| Target (specification) | Limit | Measured | Met |
-|---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | sign-off's slack check: setup +8.4 ps at SS (+157.3 TT, +224.6 FF) in func, +4,476 ps at SS in shift; hold +28.2 / +19.4 / +8.8 ps at SS / TT / FF in both modes | yes |
-| Clock tree | clock-pin slew at most 60 ps at TT (ASAP7) | 62.5 ps at TT on 12 of 14,418 pins (66.4 SS, 62.1 FF); mean insertion delay 674.0 / 498.1 / 399.1 ps, skew 144.6 / 107.5 / 87.6 ps at SS / TT / FF | no |
-| Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by sign-off (sdc, constrained); all 486 port registers within 50 ps of the mean arrival, worst 45.4 / 33.4 / 26.8 ps at SS / TT / FF | yes |
-| Starting utilization | 52% | 52.0% of the 48,187 um2 L at the floorplan (run 5, 0ae58e6); routed standard cells 14,993 um2 | yes |
-| SLVT share | at most 32% of cells | 0.76% of standard cells | yes |
-| Flops behind clock gates | at least 92% | 99.97% (14,413 of 14,418) | yes |
-| Idle and quarter-load power | 15% and 40% of full load | 1.2% and 27.8% of full load, standard cells with the routed netlist's activity and extracted parasitics at TT (idle 0.43 mW, quarter 10.36 mW, full 37.21 mW) | yes |
-| SRAM enables in the idle run | none | none in the idle window of the routed netlist | yes |
-| Static IR drop at full load | 2.4% (3% at 1.25 times the power) | sign-off's ir check 1.81% VDD, 1.71% VSS (estimate); own full-load map 1.16% VDD, 1.17% VSS | yes |
-| Fragment in to line out | 32 cycles | 30 cycles (`FIGURE latency_cycles`, RTL and gate-level bench in sign-off) | yes |
-| Throughput, 48-byte fragments | 49.77 Gb/s | 52.30 Gb/s (`FIGURE saturation_gbps`) | yes |
-| Size | about 50,000 instances, ceiling 100,000 | sign-off's size check passes; 107,936 routed standard cells, of which 13,473 are hold buffers | yes |
+| Target (specification) | Limit | Measured | Met | Run, commit |
+|---|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | sign-off's slack check: setup +8.4 ps at SS (+157.3 TT, +224.6 FF) in func, +4,476 ps at SS in shift; hold +28.2 / +19.4 / +8.8 ps at SS / TT / FF in both modes | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
+| Clock tree | clock-pin slew at most 60 ps at TT (ASAP7) | 62.5 ps at TT on 12 of 14,418 pins (66.4 SS, 62.1 FF); mean insertion delay 674.0 / 498.1 / 399.1 ps, skew 144.6 / 107.5 / 87.6 ps at SS / TT / FF | no | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
+| Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by sign-off (sdc, constrained); all 486 port registers within 50 ps of the mean arrival, worst 45.4 / 33.4 / 26.8 ps at SS / TT / FF | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
+| Starting utilization | 52% | 52.0% of the 48,187 um2 L at the floorplan (run 5, 0ae58e6); routed standard cells 14,993 um2 | yes | run 5, 0ae58e6 (floorplan); run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 (routed area) |
+| SLVT share | at most 32% of cells | 0.76% of standard cells | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
+| Flops behind clock gates | at least 92% | 99.97% (14,413 of 14,418) | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
+| Idle and quarter-load power | 15% and 40% of full load | 1.2% and 27.8% of full load, standard cells with the routed netlist's activity and extracted parasitics at TT (idle 0.43 mW, quarter 10.36 mW, full 37.21 mW) | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
+| SRAM enables in the idle run | none | none in the idle window of the routed netlist | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
+| Static IR drop at full load | 2.4% (3% at 1.25 times the power) | sign-off's ir check 1.81% VDD, 1.71% VSS (estimate); own full-load map 1.16% VDD, 1.17% VSS | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
+| Fragment in to line out | 32 cycles | 30 cycles (`FIGURE latency_cycles`, RTL and gate-level bench in sign-off) | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
+| Throughput, 48-byte fragments | 49.77 Gb/s | 52.30 Gb/s (`FIGURE saturation_gbps`) | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
+| Size | about 50,000 instances, ceiling 100,000 | sign-off's size check passes; 107,936 routed standard cells, of which 13,473 are hold buffers | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
 
 The IR and power figures are estimates: the SRAMs have no power model and are counted at the
 specification's 5 and 3 mW, and their timing views are typical-only, derated by 10% at every
