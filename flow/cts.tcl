@@ -28,6 +28,58 @@ if {![info exists ::sram_clock_nets]} {
 
 } else {
 
+  # Leaf buffers at their loads
+  # The tree builder leaves a leaf buffer where its branch of the tree ends, which can lie
+  # 30 to 40 um from the registers it drives. In run 21 one such buffer, 39 um from the
+  # centroid of its 12 registers, gave them 62.5 ps of clock-pin slew at TT against the
+  # limit of 60 ps, although the estimate here had stayed within the 50 ps of the passes
+  # below. Every leaf buffer (one that drives no buffer or inverter) more than 10 um from
+  # the centroid of its loads is moved onto it, so that the long wire runs on its input,
+  # from a larger driver with fewer loads. The legalisation below places it.
+  set leaf_distance 10.0
+  set leaves_moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set loads 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        set loads 0
+        break
+      }
+      set box [$load getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr loads
+    }
+    if {$loads == 0} {
+      continue
+    }
+    set box [$buffer getBBox]
+    set centre_x [expr {$sum_x / $loads}]
+    set centre_y [expr {$sum_y / $loads}]
+    set distance [ord::dbu_to_microns [expr {round(abs($centre_x - ([$box xMin] + [$box xMax]) / 2.0) \
+      + abs($centre_y - ([$box yMin] + [$box yMax]) / 2.0))}]]
+    if {$distance > $leaf_distance} {
+      $buffer setLocation [expr {round($centre_x - [$box getDX] / 2.0)}] \
+        [expr {round($centre_y - [$box getDY] / 2.0)}]
+      incr leaves_moved
+    }
+  }
+  utl::info FLW 714 "$leaves_moved leaf clock buffers moved onto the centroid of their loads."
+
   # SRAM clock pins
   # Each SRAM is fed from the net of the register tree whose arrival, plus a chain of
   # buffers every 40 um to the SRAM (about 35 ps a stage at the slow corner), comes
