@@ -433,6 +433,7 @@ last column names the check that now covers it.
      - No step of the flow checks the clock-pin slew at TT after routing. In run 21 one leaf
        buffer stood about 25 um from its 12 loads, and they saw 62.5 ps against 60 ps.
      - Major
-     - Open. The leaf buffer's SLVT twin alone gives 61.1 ps (run 21b), so the buffer must be
-       placed at its loads, or a buffer added near them.
-     - sign-off's clocks check (fails on run 21)
+     - The tree stage moves each leaf buffer more than 10 um from the centroid of its loads onto
+       it (45 of 602 on run 21's placement). The leaf buffer's SLVT twin alone had given 61.1 ps
+       (run 21b).
+     - sign-off's clocks check (fails on run 21; run 22 judges the fix)

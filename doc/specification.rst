@@ -90,6 +90,15 @@ estimated at M5's resistance rather than the platform's 51 ohm/um. It reaches th
 three gate levels (block gate, engine gate, register-group gate), and the builder balances each
 gate's subtree against the registers beside it with chains of delay buffers.
 
+Right after the tree is built, every leaf buffer (one that drives registers or clock gates and no
+buffer or inverter) that stands more than 10 um from the centroid of its loads is moved onto it,
+and the legalisation that follows places it. The builder leaves a leaf buffer where its branch of
+the tree ends. In run 21 one leaf buffer stood 39 um from the centroid of its 12 registers, and
+they saw 62.5 ps of clock-pin slew at TT after routing against the limit of 60 ps, while the
+tree stage's estimate, with the wire on M5, read 42 ps; the router had taken much of that wire on
+lower, more resistive layers. With the buffer at its loads the long wire runs on its input, from a
+larger driver with fewer loads. On run 21's placement the step moves 45 of 602 leaf buffers.
+
 The SRAM clock pins are taken off the tree before it is built, because the builder would give the
 SRAMs a macro tree of their own that clocks them well ahead of their flops. Afterwards each SRAM is
 fed from the tree net that, with one buffer every 40 um to the pin (about 35 ps a stage at the slow
