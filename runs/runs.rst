@@ -267,3 +267,17 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - 14,993
      - clock-pin slew at TT 61.1 ps against 62.5 ps, still over 60 ps; the wire sets the slew
        (r21-make-signoff.rst)
+   * - 22
+     - 22008fa (tree stage), 001f69d (global route)
+     - tree stage and global route on run 21's placement (trial); a clean ``make signoff`` of
+       22008fa stopped in its tree stage
+     - +2.0 (tree stage), +10.3 (global route)
+     - 0.0
+     - +30.5 (SS), +5.3 (FF), tree stage; -11.0 (FF) at global route without hold repair, +5.4
+       with the bounded repair
+     - 0
+     - n/a
+     - 14,975 (tree stage)
+     - 45 leaf clock buffers moved onto their loads' centroid; the slow leaf's farthest load
+       8.5 um away (39 um before); 13,317 hold buffers, 7 more at global route
+       (r22-leaf-buffers.rst)
