@@ -405,10 +405,10 @@ last column names the check that now covers it.
        overflow that it could not clear, every later update searched the nets around it, and the
        step slowed to one buffer every two minutes (run 19, over 90 minutes in the step).
      - Major
-     - Global route repairs setup only. Hold is repaired at the tree stage and, after detailed
-       routing, by the threshold swaps or the ECO.
-     - run 19's global route trial (15 min 36 s). A bounded hold repair at global route is still
-       open.
+     - Hold is repaired at the tree stage and, after detailed routing, by the threshold swaps or
+       the ECO. Global route repairs hold only where at most 100 endpoints lie within 5 ps of a
+       miss (run 22: 12 endpoints, 7 buffers).
+     - run 19's global route trial (15 min 36 s); run 22's global route trial
    * - I10
      - Repair with estimated parasitics left setup at 0.0 ps after global route and hold at
        +7.2 ps after the tree stage (run 19's trial, no setup margin and 10 ps of hold margin).

@@ -114,10 +114,15 @@ added 14,381 buffers (counted in run 16), mostly on scan paths between such regi
 chains grouped by clock gate it adds about 3,600 (runs 16 and 19).
 
 The tree stage repairs setup and hold at the slow and fast corners with estimated parasitics, and
-global route repairs setup only. Hold repair at global route routes each new buffer at once, and in
+global route repairs setup. Hold repair at global route routes each new buffer at once, and in
 run 19 it slowed to one buffer every two minutes once a reroute had left overflow behind. Hold is
-therefore repaired at the tree stage and, after detailed routing, by the threshold swaps or the ECO.
-A bounded hold repair at global route is still to be found.
+therefore repaired mainly at the tree stage and, after detailed routing, by the threshold swaps or
+the ECO. Global route repairs hold only where at most 100 endpoints lie within 5 ps of a miss,
+with 5 ps to spare, and otherwise leaves them to the ECO with a warning
+(``flow/groute_repair.tcl``). Global route puts some clock wires on lower layers than the tree
+stage's M5 estimate: in run 22's trial a moved leaf buffer's longer input left one scan input at
+-11.0 ps at FF after global route, against +5.3 ps at the tree stage, and the bounded repair
+mended it with 7 buffers (+5.4 ps).
 
 Setup is repaired with 10 ps to spare wherever the flow repairs it before routing (at the
 floorplan, the tree stage and global route), and hold with 20 ps to spare at the tree stage
