@@ -8,10 +8,10 @@ occupies the notch in the upper right of the outline, and the packet buffer belo
 are in um in the block's frame, with the origin at the lower left corner of the outline and the
 block in orientation R0.
 
-The physical figures below are read from run 14's final database, and runs 15 and 21 build the
-same outline, pins and grid. The timing and power figures are those of run 21, a ``make signoff``
-from a clean checkout, which passes every sign-off check but the clock-pin slew at TT (see Known
-limits and estimates). The release run will replace them.
+The physical figures below are read from run 14's final database, and runs 15, 21 and 23 build
+the same outline, pins and grid. The timing, power and view figures are those of run 23, the
+release run: ``make signoff`` from a clean checkout of commit 001f69d, then ``signoff run
+--release`` and ``make handoff`` on the same build, with SIGNOFF PASS.
 
 Outline
 =======
@@ -328,7 +328,7 @@ return to functional mode before traffic starts. The mux is placed by the placer
 placement of runs 9 to 14 it stands about 150 um from the clock pin.
 
 Behind the mux the block has its tree, with clock gates at block, engine and register-group
-level. The chip sees only the ``clk`` pin. Run 21's final tree, measured with sign-off's extracted
+level. The chip sees only the ``clk`` pin. Run 23's final tree, measured with sign-off's extracted
 parasitics at the register and SRAM clock pins (``scripts/clock_tree.sh``), gives these figures:
 
 .. list-table::
@@ -340,26 +340,26 @@ parasitics at the register and SRAM clock pins (``scripts/clock_tree.sh``), give
      - Skew (ps)
      - Worst clock-pin slew (ps)
    * - SS
-     - 674.0
-     - 144.6
-     - 66.4
+     - 675.8
+     - 142.5
+     - 50.3
    * - TT
-     - 498.1
-     - 107.5
-     - 62.5
+     - 500.2
+     - 108.4
+     - 41.8
    * - FF
-     - 399.1
-     - 87.6
-     - 62.1
+     - 401.0
+     - 99.1
+     - 38.6
 
-The release run will replace these figures. ``clk`` was timed with a ``BUFx2_ASAP7_75t_R`` cell
+Sign-off allows 60 ps of clock-pin slew at TT. ``clk`` was timed with a ``BUFx2_ASAP7_75t_R`` cell
 driving the pin, like the other inputs.
 
 The port budgets count from the mean arrival of ``clk`` at the block's registers, midway between
 the early and the late arrival, at each corner. The chip tree must therefore bring ``clk`` to the
 pin one mean insertion delay ahead of the clock at the registers of the FEC decoder and the packet
 buffer that exchange data with the block. For example, at SS the edge must reach the ``clk`` pin
-674.0 ps before it reaches those registers (run 21). The FEC decoder then has the 400 ps budget of
+675.8 ps before it reaches those registers (run 23). The FEC decoder then has the 400 ps budget of
 ``in_data`` from its clock edge to the pin.
 
 The registers at the ports must lie within 50 ps (5% of the period) of that mean at each corner,
@@ -367,7 +367,8 @@ which sign-off checks. The first flops of the scan chains count as port register
 ``scan_in`` has a budget in functional mode. The flow balances these registers at the clock tree
 stage, as soon as the constraints count from the built tree, and the ECO on the routed database
 measures them again with extracted parasitics (see the specification, section Clock tree). The
-figures of the final layout come from the sign-off run.
+figures of the final layout come from the sign-off run: in run 23 the worst port register lies
+42.5 ps from the mean at SS, 30.7 ps at TT and 24.0 ps at FF, and none of the 486 beyond 50 ps.
 
 Port timing
 ===========
@@ -438,6 +439,62 @@ the insertion delay, with the inputs driven ideally and no source latency. ``tes
 ``scan_clk`` at the mux. A chip tree builder that reads the clock tree path arcs balances the block
 by itself. One that does not must be given the mean insertion delay above as a clock latency on the
 pin.
+
+Run 23's views give these arcs for each port group (``scripts/liberty_ports.py`` on
+``build/handoff``; worst over the group's pins and both edges, with the outputs at the budgets'
+loads). A setup of -251.3 ps on ``in_*`` at SS means that data may reach the pin up to 1,251.3 ps
+after the clock edge at the ``clk`` pin, which the 400 ps budget from the registers' mean arrival
+(675.8 ps after that edge) meets with room for the clock uncertainty; the hold of 523.2 ps lies
+below the 675.8 ps at which the FEC decoder's next data can change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc (ps, from the clk pin)
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - clock tree path, min / max
+     - 575.3 / 819.5
+     - 426.7 / 595.9
+     - 341.9 / 484.4
+   * - in_* (data, valid)
+     - setup / hold, worst
+     - -251.3 / 523.2
+     - -206.5 / 396.0
+     - -180.8 / 324.1
+   * - ``out_ready``
+     - setup / hold, worst
+     - -394.1 / 471.1
+     - -307.5 / 365.2
+     - -251.4 / 312.0
+   * - ``rst_n``
+     - setup / hold, worst
+     - -408.2 / 497.9
+     - -326.7 / 378.2
+     - -280.2 / 314.8
+   * - ``scan_in``
+     - setup / hold, worst
+     - -383.2 / 506.6
+     - -304.2 / 382.9
+     - -257.5 / 316.9
+   * - ``in_ready``
+     - clk to output at 5 fF, min / max
+     - 925.6 / 928.4
+     - 673.1 / 673.1
+     - 529.1 / 529.7
+   * - out_* (data, valid)
+     - clk to output at 10 fF, min / max
+     - 850.2 / 975.5
+     - 619.6 / 709.1
+     - 487.8 / 556.7
+   * - ``scan_out``
+     - clk to output at 5 fF, min / max
+     - 810.1 / 926.1
+     - 601.0 / 676.8
+     - 481.9 / 539.3
 
 The neighbours must meet the following:
 
@@ -548,7 +605,7 @@ Power
 =====
 
 Power is taken at the typical corner with extracted parasitics, with the activity of each testbench
-workload from a simulation of the routed netlist. Run 21 gives these figures for the standard cells:
+workload from a simulation of the routed netlist. Run 23 gives these figures for the standard cells:
 
 .. list-table::
    :header-rows: 1
@@ -561,25 +618,24 @@ workload from a simulation of the routed netlist. Run 21 gives these figures for
    * - idle
      - Link up, ``in_valid`` low for at least 2,000 cycles after configuration
      - 0.43
-     - 1.2%
+     - 1.1%
    * - quarter_load
      - 25% of the line rate, fragments of 1 to 480 bytes over 64 ports
      - 10.36
-     - 27.8%
+     - 27.9%
    * - full_load
      - 49.77 Gb/s of 48-byte fragments on alternating ports
-     - 37.21
+     - 37.19
      - 100%
 
 The SRAMs have no real power model, only placeholder tables in their Liberty views. We count 5 mW
 for each 256x128 or 64x256 macro and 3 mW for each 256x64 macro, which gives 6 x 5 + 5 + 2 x 3 =
-41 mW for the nine. A block at full load then draws 37.21 + 41 = 78.21 mW, and eight blocks 626 mW.
-In run 15 the clock tree took 7.91 mW of the standard cells' 37.26 mW at full load.
-Both are estimates. Sign-off's power check of run 21 counts the SRAMs from their placeholder Liberty
+41 mW for the nine. A block at full load then draws 37.19 + 41 = 78.19 mW, and eight blocks 626 mW.
+Both are estimates. Sign-off's power check of run 23 counts the SRAMs from their placeholder Liberty
 tables and the estimates together, at 66.4 mW, and reads 103.6 mW at full load (829 mW for eight
-blocks), of which the clock tree takes 7.88 mW. Its IR figures below rest on that power.
+blocks), of which the clock tree takes 7.89 mW. Its IR figures below rest on that power.
 
-The SRAM figures do not depend on activity. No SRAM is enabled in the idle run (run 21), so at idle
+The SRAM figures do not depend on activity. No SRAM is enabled in the idle run (run 23), so at idle
 they draw only leakage, for which there is no real model either. At idle the block gate stops the
 block clock one cycle after the last handshake, and most of what remains is the part of the tree
 above that gate, which keeps toggling while ``clk`` runs. Run 8, with ideal clocks at placement, had
@@ -591,15 +647,15 @@ Static IR drop at full-load power, against the limit of 2.4%:
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Analysis (run 21)
+   * - Analysis (run 23)
      - VDD
      - VSS
    * - Sign-off's IR check
      - 1.81%
-     - 1.71%
+     - 1.68%
    * - The project's full-load IR map
-     - 1.16%
      - 1.17%
+     - 1.13%
 
 Both rest on the SRAM power estimates and are estimates.
 
@@ -610,6 +666,8 @@ Hand-off views
 runs after ``make signoff``, because each Liberty view is timed with sign-off's extraction of its
 own corner. Each corner and mode is written in an openroad session of its own with only that
 corner's cell libraries loaded. The SRAMs have the same typical view in all three corners.
+The release set is run 23's, built by ``make handoff`` on that run's final database; it is not
+committed. Its three SPEF files are equal, since one set of RC rules serves every corner.
 
 .. list-table::
    :header-rows: 1
@@ -669,13 +727,9 @@ pick it at SS alone, so the two can name different registers, each close to the 
 Known limits and estimates
 ==========================
 
-* Run 21 is not signed off. The clock-pin slew at TT is 62.5 ps against ASAP7's 60 ps on the 12
-  registers of one leaf net (``clknet_4_7__leaf__088301_``), whose buffer stands about 25 um from
-  its loads. The next layout must move or strengthen that buffer. Run 15, the last layout with
-  SIGNOFF PASS, was assembled by hand from stages of an earlier flow.
-* The mean insertion delay is 674.0 ps at SS, against an aim of about 450 ps. A tree designed by
+* The mean insertion delay is 675.8 ps at SS, against an aim of about 450 ps. A tree designed by
   level reached 522 ps in a prototype (run 18), which is not part of the flow.
-* The worst port register lies 45.4 ps from the mean arrival at SS, against the limit of 50 ps.
+* The worst port register lies 42.5 ps from the mean arrival at SS, against the limit of 50 ps.
 * The clock mux is not glitch-free.
 * The bump array is an assumption of these notes, and the grid and the IR figures depend on it.
 * Power and IR drop rest on SRAM power estimates (41 mW in our figures, 66.4 mW in sign-off's)

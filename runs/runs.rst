@@ -281,3 +281,16 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - 45 leaf clock buffers moved onto their loads' centroid; the slow leaf's farthest load
        8.5 um away (39 um before); 13,317 hold buffers, 7 more at global route
        (r22-leaf-buffers.rst)
+   * - 23
+     - 001f69d
+     - ``make signoff`` from a clean checkout (8 threads, 4 h 25 min), then ``signoff run
+       --release`` (29 min 56 s) and ``make handoff`` on the same build: detailed route 2 h 41 min,
+       ECO change list empty, 76 threshold swaps
+     - +7.7 (sign-off, func SS)
+     - 0.0
+     - +30.7 (SS), +8.6 (FF), sign-off, both modes
+     - 0
+     - 0 (router), sign-off's drc passes
+     - 14,982
+     - SIGNOFF PASS under ``--record`` and under ``--release``; clock-pin slew 41.8 ps at TT; port
+       registers within 42.5 ps; 13,324 hold buffers (r23-release.rst)

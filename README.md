@@ -6,90 +6,80 @@ decrypts the payload with AES-128 counter-mode keystream from six iterative engi
 plaintext into 256-bit lines for the packet buffer. It is one flat level, `xdc`, in ASAP7 at
 1.0 GHz, with nine SRAMs.
 
-<img src="runs/r21-final.png" alt="Run 21, final layout" width="420">
+<img src="runs/r23-final.png" alt="Run 23, final layout" width="420">
 
-The picture is the final layout of run 21: engines in orange, front end in blue, dispatcher in
-light blue, payload queue, collector and aligner in green, coalescer in purple, output FIFO in red,
-SRAMs dark grey, and the notch for the FEC decoder in black. Clock, scan, repair and fill cells are
-light grey.
+The picture is the final layout of run 23, the release run: engines in orange, front end in blue,
+dispatcher in light blue, payload queue, collector and aligner in green, coalescer in purple,
+output FIFO in red, SRAMs dark grey, and the notch for the FEC decoder in black. Clock, scan,
+repair and fill cells are light grey.
 
-## Status
+## Release 1.0
 
-Release 1.0 is not signed off yet. Run 21, a `make signoff` from a clean checkout with an empty
-build folder, gives **SIGNOFF FAIL** on one item: the clock-pin slew at TT is 62.5 ps against
-ASAP7's 60 ps on the 12 registers of one leaf net, whose buffer stands about 25 um from its loads.
-Every other check of sign-off passes, and so do the project's own checks. The release run under
-`signoff run --release` has not run. Run 15 is still the last layout with SIGNOFF PASS, but it was
-assembled by hand from stages of an earlier flow.
+Release 1.0 is signed off. Run 23 ran `make signoff` from a clean checkout of commit 001f69d with
+an empty build folder (4 h 25 min on 8 threads) and gave **SIGNOFF PASS**, with every project
+check passing beside it; `signoff run signoff/xdc.toml --release` on the same build then gave
+**SIGNOFF PASS** under the release bars, with nothing open (`signoff/pending` is empty, and there is no
+`tb/pending`). The release commit is 001f69d; the commits after it add only run records, documents and
+the `runs/signoff.csv` that the run wrote.
 
-Run 21 started at commit ea3c1d9 and was moved twice to a later commit in the same build folder:
-before its tree stage to cd97da1 (hold repair in two calls), and after its first detailed route
-to 1d2f539 (the ECO moves the tree only beyond 48 ps), which stopped a second detailed route that
-could not end within the session. Each change reached only the stages after it, whose keys
-changed, and no stage was taken from an earlier build (run 21 record).
+Each figure below is from run 23 (`runs/r23-release.rst`): `make signoff` from a clean checkout of
+commit 001f69d with an empty build folder, then `signoff run signoff/xdc.toml --release` on the
+same build.
 
-Each figure below names its run and commit (run 21: `runs/r21-make-signoff.rst`). The one target
-not met in run 21, the clock-pin slew, has a fix in the tree stage that the next run judges, so
-`signoff/pending` is empty; the open items follow the table.
-
-| Target (specification) | Limit | Measured | Met | Run, commit |
-|---|---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | sign-off's slack check: setup +8.4 ps at SS (+157.3 TT, +224.6 FF) in func, +4,476 ps at SS in shift; hold +28.2 / +19.4 / +8.8 ps at SS / TT / FF in both modes | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
-| Clock tree | clock-pin slew at most 60 ps at TT (ASAP7) | 62.5 ps at TT on 12 of 14,418 pins (66.4 SS, 62.1 FF); mean insertion delay 674.0 / 498.1 / 399.1 ps, skew 144.6 / 107.5 / 87.6 ps at SS / TT / FF | no | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
-| Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by sign-off (sdc, constrained); all 486 port registers within 50 ps of the mean arrival, worst 45.4 / 33.4 / 26.8 ps at SS / TT / FF | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
-| Starting utilization | 52% | 52.0% of the 48,187 um2 L at the floorplan (run 5, 0ae58e6); routed standard cells 14,993 um2 | yes | run 5, 0ae58e6 (floorplan); run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 (routed area) |
-| SLVT share | at most 32% of cells | 0.76% of standard cells | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
-| Flops behind clock gates | at least 92% | 99.97% (14,413 of 14,418) | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
-| Idle and quarter-load power | 15% and 40% of full load | 1.2% and 27.8% of full load, standard cells with the routed netlist's activity and extracted parasitics at TT (idle 0.43 mW, quarter 10.36 mW, full 37.21 mW) | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
-| SRAM enables in the idle run | none | none in the idle window of the routed netlist | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
-| Static IR drop at full load | 2.4% (3% at 1.25 times the power) | sign-off's ir check 1.81% VDD, 1.71% VSS (estimate); own full-load map 1.16% VDD, 1.17% VSS | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
-| Fragment in to line out | 32 cycles | 30 cycles (`FIGURE latency_cycles`, RTL and gate-level bench in sign-off) | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
-| Throughput, 48-byte fragments | 49.77 Gb/s | 52.30 Gb/s (`FIGURE saturation_gbps`) | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
-| Size | about 50,000 instances, ceiling 100,000 | sign-off's size check passes; 107,936 routed standard cells, of which 13,473 are hold buffers | yes | run 21, layout cd97da1 (ECO stage 1d2f539), sign-off and own checks 1d2f539 |
+| Target (specification) | Limit | Measured (run 23, 001f69d) | Met |
+|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | setup +7.7 / +165.9 / +224.4 ps at SS / TT / FF in func, +4,460 / +4,613 / +4,703 ps in shift; hold +30.7 / +17.8 / +8.6 ps at SS / TT / FF in both modes | yes |
+| Clock tree | clock-pin slew at most 60 ps at TT (ASAP7) | 41.8 ps at TT (50.3 SS, 38.6 FF); mean insertion delay 675.8 / 500.2 / 401.0 ps, skew 142.5 / 108.4 / 99.1 ps at SS / TT / FF | yes |
+| Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by sign-off (sdc, constrained); all 486 port registers within 50 ps of the mean arrival, worst 42.5 / 30.7 / 24.0 ps at SS / TT / FF | yes |
+| Starting utilization | 52% | 51.9% of the 48,187 um2 core L at the floorplan (layout check); routed standard cells 14,982 um2, macros 11,387 um2 | yes |
+| SLVT share | at most 32% of cells | 0.65% of standard cells | yes |
+| Flops behind clock gates | at least 92% | 99.97% (14,413 of 14,418) | yes |
+| Idle and quarter-load power | 15% and 40% of full load | 1.1% and 27.9% of full load, standard cells with the routed netlist's activity and extracted parasitics at TT (idle 0.43 mW, quarter 10.36 mW, full 37.19 mW) | yes |
+| SRAM enables in the idle run | none | none in the idle window of the routed netlist | yes |
+| Static IR drop at full load | 2.4% (3% at 1.25 times the power) | sign-off's ir check 1.81% VDD, 1.68% VSS at 103.6 mW (estimate); own full-load map 1.17% VDD, 1.13% VSS | yes |
+| Fragment in to line out | 32 cycles | 30 cycles (`FIGURE latency_cycles`, RTL and gate-level bench in sign-off) | yes |
+| Throughput, 48-byte fragments | 49.77 Gb/s | 52.30 Gb/s (`FIGURE saturation_gbps`) | yes |
+| Outline | at most 61,300 um2 (lock goal) | 61,299.3 um2: an L of 276.534 x 221.670 um with a 137.214 x 87.750 um notch | yes |
+| Size | about 50,000 instances, ceiling 100,000 | sign-off's size check passes; 107,793 routed standard cells, of which 13,324 are hold buffers | yes |
 
 The IR and power figures are estimates: the SRAMs have no power model and are counted at the
 specification's 5 and 3 mW, and their timing views are typical-only, derated by 10% at every
-corner. Sign-off's coverage and mutant checks pass in run 21 (16 mutants set aside by rule and redrawn).
+corner.
 
-Closed by run 21:
+Closed by runs 22 and 23:
 
-- `make signoff` runs from a clean checkout in one detailed route. The tree stage keeps 10 ps of
-  setup and 20 ps of hold to spare, and the input ports a further 20 ps of hold, so that the
-  routed result lies within the threshold swaps' reach (setup -4.1 ps, hold +1.8 ps at FF after
-  routing, with the flow's extraction).
-- Every port register lies within 50 ps of the mean arrival at every corner.
-- The hold buffers fell from 16,515 (run 15) to 13,473 by instance name, with the scan chains
-  grouped by clock gate.
+- The clock-pin slew at TT, 62.5 ps in run 21, is 41.8 ps: the tree stage moves each leaf clock
+  buffer that stands more than 10 um from its loads onto their centroid (45 of 602).
+- Global route repairs hold where at most 100 endpoints lie within 5 ps of a miss (12 endpoints,
+  7 buffers in run 23), so that the moved leaves' longer input wires reach detailed routing
+  without a hold miss.
+- `make signoff` runs from a clean checkout of one commit in one detailed route, and the release
+  run and the hand-off views follow on the same build.
 
-Open items:
+Aims of the closure work that are not specification targets and are missed:
 
-- Clock-pin slew at TT, 62.5 ps against 60 ps on 12 pins in run 21. The tree stage now moves each
-  leaf clock buffer that stands more than 10 um from its loads onto their centroid; the next
-  `make signoff` judges it.
-- The release run (`make signoff` and `signoff run --release` from a clean checkout of one
-  commit) has not run, so the hand-off views have not been built from a signed-off run.
-- The ECO's second detailed route is a full route of about three hours. Routing only the changed
-  nets stopped with a pin without access (DRT-1231) in run 15, and each of its iterations still
-  covered the whole block (27 minutes).
-
-Aims of the closure work that are not specification targets, and are missed (they are not in
-`signoff/pending`, which lists misses of sign-off's limits and of the project's own checks):
-
-- The mean insertion delay is 674.0 ps at SS (run 21, sign-off's parasitics) against the aim of
-  about 450 ps. The best attempt, 522 ps, is an unrouted prototype (run 18).
-- The hold buffers, 13,473 (run 21), miss the aim of well under 5,000. The second hold repair call
-  at the tree stage adds 9,845 of them.
+- The mean insertion delay is 675.8 ps at SS against the aim of about 450 ps. The best attempt,
+  522 ps, is an unrouted prototype (run 18).
+- The hold buffers, 13,324, miss the aim of well under 5,000. The tree stage's second hold repair
+  call (20 ps margin) adds most of them.
+- A non-empty ECO change list still costs a full detailed route of about 2 h 40 min. Routing only
+  the changed nets stopped with a pin without access (DRT-1231) in run 15, and each of its
+  iterations still covered the whole block.
 
 Known weaknesses and checks not rerun: the block clock's stop limit of one cycle has no margin and
 is checked only in the idle run; the designed tree (run 18) has not been routed; after
-`replace_cell` the threshold-swap session's timer reads nonsense (-6,827 ps of setup in run 21),
-so the swap loop judges setup by the paths it read before the swaps; the hand-off SDC copies pick
-their reference register at SS alone; the port-register trigger of the ECO (48 ps) leaves 2 ps to
-sign-off's limit.
+`replace_cell` the threshold-swap session's timer reads nonsense (-6,754 ps of setup in run 23),
+so the swap loop judges setup by the paths it read before the swaps; the flow's final report reads
+-1.8 ps of hold at FF on two endpoints where sign-off, with its own extraction of each corner,
+reads +8.6 ps; the hand-off SDC copies pick their reference register at SS alone; the
+port-register trigger of the ECO (48 ps) leaves 2 ps to sign-off's limit.
 
 **RTL freeze** is declared at commit b69be3b, the last change to `rtl/` (the dispatcher's backlog
 counts only valid slots, found by the power run of run 8). Any later RTL change needs a reason from
 a report, a review or a failing test.
+
+The hand-off views are built by `make handoff` after `make signoff`, in `build/handoff` (see the
+integration notes, section Hand-off views); they are not committed.
 
 ## Using it
 
@@ -113,6 +103,7 @@ floorplan and scan targets with `scripts/check_layout.py`.
 | `make ir`, `make power-sources` | early static IR at placement, and sign-off's bump feed points |
 | `make scan-shift`, `reset-four-state`, `cell-shares`, `layout-final` | the project's own checks of a database (default `build/flow/final.odb`) |
 | `make power-ratios`, `idle-sram-enable`, `ir-map` | workload power, idle SRAM enables and the full-load IR map |
+| `python3 scripts/liberty_ports.py SLOW.lib TYPICAL.lib FAST.lib` | the port-group arcs of the hand-off Liberty views as a table (the one in the integration notes) |
 
 Tools: `signoff` (the project's sign-off command, which alone decides whether the design is signed
 off), OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, Verilator, Icarus
