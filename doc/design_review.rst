@@ -436,4 +436,4 @@ last column names the check that now covers it.
      - The tree stage moves each leaf buffer more than 10 um from the centroid of its loads onto
        it (45 of 602 on run 21's placement). The leaf buffer's SLVT twin alone had given 61.1 ps
        (run 21b).
-     - sign-off's clocks check (fails on run 21; run 22 judges the fix)
+     - sign-off's clocks check: fails on run 21 (62.5 ps), passes on run 23 (41.8 ps at TT)
