@@ -170,6 +170,10 @@ The worst clock pin at TT is now ``u_payload_queue.pq_afull``, at 41.8 ps; the 1
 1.13% on VSS. Sign-off's ir check reads 1.81% on VDD and 1.68% on VSS, at 103.6 mW of full-load power of which 66.4 mW are SRAMs. These rest on the SRAM estimates. SLVT cells are 0.65% of the standard
 cells, and 99.97% of the flops (14,413 of 14,418) sit behind a clock gate.
 
+At the picture's 0.5 um a pixel, run 23's layout draws the same image as run 21's: the 45 moved
+leaf buffers and the few new hold buffers are clock and repair cells, drawn light grey among
+others, and move no unit's cells.
+
 .. image:: r23-final.png
 
 .. image:: r23-ir-map.png
