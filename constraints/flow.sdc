@@ -62,8 +62,9 @@ set_output_delay {*}$outside -min 0 $control_outputs
 # Routing moved the port registers' clock arrival by up to 30 ps against the tree stage's
 # estimate, and the ingress skid registers and the reset synchronizer missed hold from their
 # ports by up to 23 ps after routing (run 19). The tree stage therefore repairs input hold
-# with this margin beyond sign-off's budget, and sets the budget back afterwards. scan_en
-# and test_mode are left out, since they only change while the clock is stopped.
+# with this margin beyond sign-off's budget, and the later stages read the constraints that
+# it wrote ahead of the margin. scan_en and test_mode are left out, since they only change
+# while the clock is stopped.
 set hold_margin_inputs [concat $ingress_inputs $egress_inputs [get_ports {rst_n scan_in[*]}]]
 if {[info exists ::input_hold_margin]} {
   set_input_delay {*}$outside -min [expr {-$::input_hold_margin}] $hold_margin_inputs

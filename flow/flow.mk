@@ -112,6 +112,7 @@ $(FLOW_KEYS)/cts.key: FORCE | $(FLOW_KEYS)/tools.key $(FLOW_DIR)/place.odb
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(FLOW_KEYS)/cts.key
 	$(ORFS) do-cts
 	$(call check_names,$(ORFS_LOGS)/4_*.log)
+	cp $(ORFS_RESULTS)/xdc_cts.sdc $(ORFS_RESULTS)/4_cts.sdc
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 	$(call flow_built,cts)
 
