@@ -307,8 +307,9 @@ if {![info exists ::sram_clock_nets]} {
   # OpenSTA keeps the lower of two minimum delays on an input that counts from a reference
   # pin, and cannot unset it, so the input margin below would stay in the SDC that this stage
   # writes. In run 23 the ECO and the final report then read -1.8 ps of hold at FF on an
-  # ingress input, which reads +8.6 ps as in sign-off once the margin is gone. The constraints are therefore written here,
-  # ahead of the margin, and the flow hands this file to the later stages.
+  # ingress input, against +8.6 ps on the worst endpoint in sign-off. The constraints are
+  # therefore written here, ahead of the margin, and the flow hands this file to the later
+  # stages.
   write_sdc -no_timestamp $::env(RESULTS_DIR)/xdc_cts.sdc
   set ::input_hold_margin 20.0
   set_input_delay {*}$outside -min [expr {-$::input_hold_margin}] $hold_margin_inputs
