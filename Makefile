@@ -63,13 +63,16 @@ power-sources: floorplan
 # Whole sign-off: the flow to GDS, the sign-off command and the project's own checks of the
 # final layout. Every check runs, and the target fails at the end if any of them failed.
 # SIGNOFF_ARGS=--record adds the run to runs/signoff.csv.
-SIGNOFF_CHECKS := layout-final reset-four-state scan-shift cell-shares power-ratios idle-sram-enable ir-map
+SIGNOFF_CHECKS := layout-final reset-four-state scan-shift cell-shares power-ratios idle-sram-enable ir-map \
+	hold-buffers
+SIGNOFF_LATER_CHECKS := clock-targets clock-power cell-power flow-timing
 
 layout-final: final
 	openroad -python -no_splash -exit scripts/check_layout.py build/flow/floorplan.odb build/flow/final.odb
 
 # The own checks run beside the sign-off command, each into a log of its own that is printed
-# once both have finished.
+# once both have finished. The later checks read sign-off's figures and parasitics, or the power
+# report, so they run after both.
 signoff: final
 	@mkdir -p build/checks/logs; \
 	rm -f build/checks/logs/*.log build/checks/logs/failed; \
@@ -80,7 +83,11 @@ signoff: final
 	failed=""; \
 	$(SIGNOFF) run signoff/xdc.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	wait $$checks || failed="$$failed checks"; \
-	for check in $(SIGNOFF_CHECKS); do \
+	for check in $(SIGNOFF_LATER_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > build/checks/logs/$$check.log 2>&1 || \
+	    echo $$check >> build/checks/logs/failed; \
+	done; \
+	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_LATER_CHECKS); do \
 	  echo "== $$check"; \
 	  cat build/checks/logs/$$check.log || failed="$$failed $$check"; \
 	done; \

@@ -437,3 +437,80 @@ last column names the check that now covers it.
        it (45 of 602 on run 21's placement). The leaf buffer's SLVT twin alone had given 61.1 ps
        (run 21b).
      - sign-off's clocks check: fails on run 21 (62.5 ps), passes on run 23 (41.8 ps at TT)
+   * - I13
+     - The tree stage repairs input hold with a -20 ps minimum input delay and then sets it back
+       to 0. OpenSTA keeps the lower of two minimum delays on a port that counts from a reference
+       pin, so the -20 ps stayed in the SDC of every later stage. The ECO and the final report of
+       run 23 read -1.8 ps of hold at FF on ``in_data[61]``, where sign-off read +8.6 ps as the
+       worst of the block.
+     - Major
+     - The tree stage writes its SDC ahead of the margin, and the later stages read that file. On
+       run 23's database the final report's slack then equals sign-off's at SS and FF for hold.
+     - ``make flow-timing`` (fails on run 23: hold 10.4 ps apart at FF, 6.7 ps at TT)
+
+Release 1.1 review
+==================
+
+The plan of release 1.1 (clock and hold recovery) was read against the requirements, the
+specification and the run records by a reviewer who had no part in it, looking for faults against
+the budgets and at the limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Sign-off's parasitics were to drive the ECO, but sign-off extracts ``final.odb``, which does
+       not exist when the ECO runs in a clean build, and in a reused build it is the previous
+       run's layout. Nor had the parasitics been shown to cause the flow's -1.8 ps of hold at FF
+       against sign-off's +8.6 ps.
+     - Serious
+     - The two endpoints were traced through both tools first. The cause was the input margin
+       left in the flow's SDC (I13), not the parasitics: with it removed, the flow's own
+       extraction of run 23's database gives sign-off's slack at SS and FF.
+     - ``make flow-timing``: the flow's worst slack within 3 ps of sign-off's at each corner
+   * - C2
+     - Cutting the hold margin before the ECO could take what it leaves: the ECO repairs only
+       hold misses past -10 ps, swaps cannot delay an input port or a scan input, and run 19c left
+       -6.8 and -4.0 ps there, so misses of 0 to -10 ps would reach sign-off. Each non-empty
+       change list also costs a full detailed route of 2 h 40 min.
+     - Serious
+     - The incremental ECO route and the swaps on real timing come before the margin cut, and
+       the ECO repairs every miss that the extracted parasitics show.
+     - an incremental ECO on a non-empty list; hold at FF in the release run
+   * - C3
+     - The hold-buffer target leaves no room for the measured drift. Repair adds about 900
+       buffers a picosecond of margin (3,615 at 10 ps in run 19, 13,317 with the 20 ps call in
+       run 22), so 5,000 allows about 11 ps, while hold drifted by 11.5 to 26 ps from the tree
+       stage to the routed result.
+     - Serious
+     - The margin stays near 10 ps, the drift is measured again on the new tree for each class
+       of endpoint, and the rest goes to the ECO.
+     - ``make hold-buffers`` and hold at FF in the release run
+   * - C4
+     - A 500 ps insertion target sits at the topology's floor: run 18's designed tree read
+       521.7 ps before legalization and repair, and its record puts the floor at 480 to 500 ps.
+     - Serious
+     - The target is 550 ps, lower where the derived stage budget allows.
+     - ``make clock-targets``
+   * - C5
+     - No step acted on the 40 ps port-register target. The tree stage aims at 30 ps, and the
+       routed result read 42.5 to 45.4 ps on the same engine 1 register in three runs. A tree
+       move in the ECO cost 34.5 ps of setup in run 21.
+     - Serious
+     - The tree stage's aim is lowered by the measured shift, and the ECO acts at 40 ps.
+     - sign-off's port skew and ``make clock-targets`` at 40 ps
+   * - C6
+     - The area change moves the recorded figures past the record check's 2%, and a missed area
+       goal fails ``--release``. The clock-power saving could not be shown either way from the
+       records, since run 18's tree shortens only the tree above the block gate.
+     - Minor
+     - The release run uses ``--record``. A target missed after three well-founded attempts
+       leaves release 1.0 as the signed-off release, which the README then says. The clock-power
+       target is a reduction, with the saving derived by part of the tree.
+     - ``make clock-power``; the release run's record

@@ -907,6 +907,12 @@ on the SRAM power estimates and is an estimate too.
 The standard cells came out above the plan. Run 15 measured 37.26 mW for them at full load at the
 typical corner, and sign-off read a static drop of 1.81% on VDD and 1.68% on VSS.
 
+IR drop is judged in two places, both fed at the bump pads of the plan below: sign-off's ir check,
+and the project's full-load map (``make ir-map``), which takes the workload's activity from the
+routed netlist. The flow's final report leaves out the platform's own IR analysis. That analysis
+assumes a 140 um bump pattern and the flow's default activity, and printed 9.66% on VDD in run 23
+at 197 mW at SS, which says nothing about this grid.
+
 Size
 ====
 

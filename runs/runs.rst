@@ -294,3 +294,16 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - 14,982
      - SIGNOFF PASS under ``--record`` and under ``--release``; clock-pin slew 41.8 ps at TT; port
        registers within 42.5 ps; 13,324 hold buffers (r23-release.rst)
+   * - 23b
+     - 4c29c2a
+     - run 23's final database timed again by the flow's session with the tree stage's input
+       margin taken out of its SDC, and at TT alone
+     - +7.7
+     - 0.0
+     - +30.7 (SS), +8.6 (FF), flow, as sign-off
+     - n/a
+     - n/a
+     - 14,982
+     - the flow's -1.8 ps at FF came from a -20 ps minimum input delay that OpenSTA kept in the
+       SDC of every stage after the tree; flow and sign-off now within 2.9 ps at every corner
+       (r23b-correlation.rst)

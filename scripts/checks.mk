@@ -7,7 +7,8 @@ CHECK_NETLIST ?= $(CHECK_DIR)/netlist.v
 SCAN_CHAINS ?= $(dir $(CHECK_ODB))scan_chains.txt
 CELL_MODELS = build/checks/cells.v
 
-.PHONY: scan-shift reset-four-state cell-shares $(CHECK_DIR)/netlist.v
+.PHONY: scan-shift reset-four-state cell-shares hold-buffers clock-targets clock-power cell-power flow-timing \
+	$(CHECK_DIR)/netlist.v
 
 # Netlist and cell models
 # The netlist is written again on every run, because the database has a rule of its own in the
@@ -35,3 +36,41 @@ reset-four-state: $(CHECK_NETLIST) $(CELL_MODELS)
 
 cell-shares:
 	timeout 600 openroad -python -no_splash -threads 1 -exit scripts/cell_shares.py $(CHECK_ODB)
+
+# Release 1.1 targets (specification, Clock tree and Timing)
+# Clock power and full-load standard-cell power must come in below release 1.0's figures from
+# run 23, 7.886 mW and 37.19 mW.
+HOLD_BUFFER_LIMIT = 5000
+INSERTION_LIMIT_PS = 550
+PORT_OFFSET_LIMIT_PS = 40
+CLOCK_POWER_BELOW_MW = 7.886
+CELL_POWER_BELOW_MW = 37.19
+FLOW_TIMING_LIMIT_PS = 3
+SIGNOFF_DIR = build/signoff/xdc
+FLOW_FINAL_DIR = $(FLOW_DIR)/results/asap7/xdc/eco
+
+hold-buffers:
+	timeout 600 openroad -python -no_splash -threads 1 -exit scripts/hold_buffers.py $(CHECK_ODB) \
+	  --limit $(HOLD_BUFFER_LIMIT)
+
+clock-targets:
+	CLOCK_DIR=$(CHECK_DIR)/clock scripts/clock_tree.sh $(CHECK_ODB) \
+	  $(SIGNOFF_DIR)/parasitics/SS.spef $(SIGNOFF_DIR)/parasitics/TT.spef $(SIGNOFF_DIR)/parasitics/FF.spef
+	$(PYTHON) scripts/release_targets.py clock $(CHECK_DIR)/clock/clock_tree.csv \
+	  --insertion-limit $(INSERTION_LIMIT_PS) --port-limit $(PORT_OFFSET_LIMIT_PS)
+
+clock-power:
+	$(PYTHON) scripts/release_targets.py clock-power $(SIGNOFF_DIR)/report.json --below $(CLOCK_POWER_BELOW_MW)
+
+cell-power:
+	$(PYTHON) scripts/release_targets.py cell-power $(POWER_DIR)/power.rpt --below $(CELL_POWER_BELOW_MW)
+
+# The flow's final report times the slow and fast corners; the typical one is timed here from
+# the same database, constraints and extraction.
+flow-timing:
+	mkdir -p $(CHECK_DIR)
+	FLOW_ODB=$(CHECK_ODB) FLOW_SDC=$(FLOW_FINAL_DIR)/6_final.sdc FLOW_SPEF=$(FLOW_FINAL_DIR)/6_final.spef \
+	  FLOW_CORNER=TT PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  timeout 900 openroad -no_init -no_splash -threads 4 -exit scripts/flow_timing.tcl > $(CHECK_DIR)/flow_TT.log
+	$(PYTHON) scripts/release_targets.py flow-timing $(SIGNOFF_DIR)/report.json \
+	  $(FLOW_DIR)/reports/asap7/xdc/eco/xdc_final.rpt $(CHECK_DIR)/flow_TT.log --limit $(FLOW_TIMING_LIMIT_PS)

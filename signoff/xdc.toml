@@ -55,3 +55,8 @@ build = "openroad -python -no_splash -exit tests/faults/slvt_cells.py build/flow
 command = "make cell-shares"
 says = "CELL SHARES FAIL"
 needs = ["build/flow/final.odb"]
+
+# Release 1.1 recovers the area of the hold buffers
+[[goal]]
+figure = "cell_area_um2"
+max = 14400

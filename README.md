@@ -15,12 +15,12 @@ repair and fill cells are light grey.
 
 ## Release 1.0
 
-Release 1.0 is signed off. Run 23 ran `make signoff` from a clean checkout of commit 001f69d with
+Release 1.0 is signed off and builds from commit 001f69d. Run 23 ran `make signoff` from a clean checkout of commit 001f69d with
 an empty build folder (4 h 25 min on 8 threads) and gave **SIGNOFF PASS**, with every project
 check passing beside it; `signoff run signoff/xdc.toml --release` on the same build then gave
-**SIGNOFF PASS** under the release bars, with nothing open (`signoff/pending` is empty, and there is no
-`tb/pending`). The release commit is 001f69d; the commits after it add only run records, documents and
-the `runs/signoff.csv` that the run wrote.
+**SIGNOFF PASS** under the release bars, with nothing open (`signoff/pending` was empty, and there was
+no `tb/pending`). The release commit is 001f69d. Later commits belong to release 1.1 (below), which
+is not signed off yet.
 
 Each figure below is from run 23 (`runs/r23-release.rst`): `make signoff` from a clean checkout of
 commit 001f69d with an empty build folder, then `signoff run signoff/xdc.toml --release` on the
@@ -56,25 +56,44 @@ Closed by runs 22 and 23:
 - `make signoff` runs from a clean checkout of one commit in one detailed route, and the release
   run and the hand-off views follow on the same build.
 
-Open items. Every specification target above is met, so `signoff/pending` is empty. These aims of
-the closure work are not specification targets or checks of sign-off or of the project, so they
-are listed here and in the run records rather than in `signoff/pending`; they are missed:
+## Release 1.1, under way
 
-- The mean insertion delay is 675.8 ps at SS against the aim of about 450 ps. The best attempt,
-  522 ps, is an unrouted prototype (run 18).
-- The hold buffers, 13,324, miss the aim of well under 5,000. The tree stage's second hold repair
-  call (20 ps margin) adds most of them.
-- A non-empty ECO change list still costs a full detailed route of about 2 h 40 min. Routing only
-  the changed nets stopped with a pin without access (DRT-1231) in run 15, and each of its
-  iterations still covered the whole block.
+Release 1.1 recovers clock and hold margin and area without giving up any target of release 1.0.
+The RTL stays frozen, and `tb/` and `tests/cases/` equal the locked copies. Its targets are checked
+by `make signoff` (the project's own checks below, and a goal on `cell_area_um2` in
+`signoff/xdc.toml`), and each miss stands in `signoff/pending` with its figure. No release 1.1 build
+has run yet, so the figures are release 1.0's.
 
-Known weaknesses and checks not rerun: the block clock's stop limit of one cycle has no margin and
-is checked only in the idle run; the designed tree (run 18) has not been routed; after
-`replace_cell` the threshold-swap session's timer reads nonsense (-6,754 ps of setup in run 23),
-so the swap loop judges setup by the paths it read before the swaps; the flow's final report reads
--1.8 ps of hold at FF on two endpoints where sign-off, with its own extraction of each corner,
-reads +8.6 ps; the hand-off SDC copies pick their reference register at SS alone; the
-port-register trigger of the ECO (48 ps) leaves 2 ps to sign-off's limit.
+| Figure | Release 1.0 (run 23) | Release 1.1 target | Check |
+|---|---|---|---|
+| Hold buffers in the routed database | 13,324 (8,812 on scan paths, 4,512 functional) | at most 5,000 | `make hold-buffers` |
+| Mean insertion delay at SS, register and SRAM clock pins | 675.8 ps | at most 550 ps | `make clock-targets` |
+| Worst port register from the mean at SS, sign-off's parasitics | 42.5 ps | at most 40 ps | `make clock-targets` |
+| Clock-tree power at full load, sign-off's power check | 7.886 mW | below 7.886 mW | `make clock-power` |
+| Standard-cell power at full load, workload check | 37.19 mW | below 37.19 mW | `make cell-power` |
+| Standard-cell area, sign-off's `cell_area_um2` | 14,982.1 um2 | at most 14,400 um2 | goal in `signoff/xdc.toml` |
+| Flow's worst setup and hold slack against sign-off's, each corner | hold 10.4 ps apart at FF, 6.7 ps at TT | within 3 ps | `make flow-timing` |
+
+Done so far:
+
+- The flow's final report read -1.8 ps of hold at FF on an ingress input where sign-off read
+  +8.6 ps. OpenSTA keeps the lower of two minimum input delays on a port that counts from a
+  reference pin and cannot unset it, so the tree stage's -20 ps input margin stayed in the SDC of
+  every later stage, the ECO's included. The tree stage now writes its SDC ahead of the margin,
+  and the later stages read that file. On run 23's database the flow's slack then equals
+  sign-off's at SS and FF for hold (+30.7 and +8.6 ps) and SS setup (+7.7 ps), and lies 2.9 ps
+  from it for FF setup (another reference register), 0.4 ps for TT setup and 0 ps for TT hold.
+- The final report no longer runs the platform's IR analysis, which assumes a 140 um bump pattern
+  (9.66% on VDD in run 23). IR is judged by sign-off's ir check and the own full-load map.
+
+Open items of release 1.0 that release 1.1 takes up: the mean insertion delay and the hold
+buffers above; a non-empty ECO change list still costs a full detailed route of about 2 h 40 min
+(routing only the changed nets stopped with a pin without access, DRT-1231, in run 15); after
+`replace_cell` the threshold-swap session's timer reads -6,754 ps of setup, so the swap loop
+judges setup by the paths it read before the swaps; the ECO's port-register trigger of 48 ps
+leaves 2 ps to sign-off's limit. Known weaknesses: the block clock's stop limit of one cycle has no
+margin and is checked only in the idle run; the hand-off SDC copies pick their reference register
+at SS alone.
 
 **RTL freeze** is declared at commit b69be3b, the last change to `rtl/` (the dispatcher's backlog
 counts only valid slots, found by the power run of run 8). Any later RTL change needs a reason from
@@ -103,7 +122,8 @@ floorplan and scan targets with `scripts/check_layout.py`.
 | `make adopt-keys` | records the stage keys for a `build/flow/` whose databases are trusted as built from the current inputs (each stage reruns only when the content of its inputs changes) |
 | `scripts/clock_tree.sh DATABASE [SPEF_SS SPEF_TT SPEF_FF]` | insertion delay, skew, clock-pin slew and port registers against the mean at SS, TT and FF, and the latency of each gate level |
 | `make ir`, `make power-sources` | early static IR at placement, and sign-off's bump feed points |
-| `make scan-shift`, `reset-four-state`, `cell-shares`, `layout-final` | the project's own checks of a database (default `build/flow/final.odb`) |
+| `make scan-shift`, `reset-four-state`, `cell-shares`, `layout-final`, `hold-buffers` | the project's own checks of a database (default `build/flow/final.odb`) |
+| `make clock-targets`, `clock-power`, `cell-power`, `flow-timing` | release 1.1 targets, after `make signoff` has written sign-off's report and parasitics and the power report |
 | `make power-ratios`, `idle-sram-enable`, `ir-map` | workload power, idle SRAM enables and the full-load IR map |
 | `python3 scripts/liberty_ports.py SLOW.lib TYPICAL.lib FAST.lib` | the port-group arcs of the hand-off Liberty views as a table (the one in the integration notes) |
 
