@@ -102,7 +102,7 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_PARASITICS ?= build/signoff/xdc/parasitics
 handoff: final
 	mkdir -p $(HANDOFF_DIR)
-	for view in slow:SS:func typical:TT:func fast:FF:func slow:SS:shift; do \
+	for view in slow:SS:func typical:TT:func fast:FF:func slow:SS:shift typical:TT:shift fast:FF:shift; do \
 	  IFS=: read corner extraction mode <<< "$$view"; \
 	  spef=$(HANDOFF_PARASITICS)/$$extraction.spef; \
 	  test -s $$spef || { echo "handoff: $$spef missing, run make signoff first"; exit 1; }; \

@@ -715,14 +715,12 @@ committed. Its three SPEF files are equal, since one set of RC rules serves ever
      - all
      - Sign-off's extraction of each corner
    * - SDC
-     - ``xdc_func.sdc``, ``xdc_shift.sdc``
-     - all
+     - ``xdc_func_slow.sdc``, ``xdc_func_typical.sdc``, ``xdc_func_fast.sdc`` and the same three
+       of ``shift``
+     - SS, TT, FF
      - ``func``, ``shift``
-     - The constraints of each mode, with the port budgets counted from the register clock pin
-       nearest the mean arrival at SS
-
-Note that sign-off picks its reference register with all three corners loaded, and the SDC copies
-pick it at SS alone, so the two can name different registers, each close to the mean.
+     - The constraints of each mode at each corner, with the port budgets counted from the
+       register clock pin nearest the mean arrival at that corner, as in sign-off's timing
 
 Known limits and estimates
 ==========================

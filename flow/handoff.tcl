@@ -22,14 +22,13 @@ foreach sram {fakeram_256x128 fakeram_256x64 fakeram7_64x256} {
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 
-# Constraints of the mode, written out with the port budgets resolved to the reference
-# register that sign-off picks, so that the copy reads without the sign-off command
+# Constraints of the mode and corner, written out with the port budgets resolved to the
+# register nearest the mean arrival at this corner, so that the copy reads without the
+# sign-off command. Each corner has its own reference register, as in sign-off's timing.
 set ::clock_tree_built 1
 source constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-if {$corner eq "slow"} {
-  write_sdc $out/xdc_$mode.sdc
-}
+write_sdc $out/xdc_${mode}_$corner.sdc
 if {$mode ne "func"} {
   exit
 }

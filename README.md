@@ -91,9 +91,8 @@ buffers above; a non-empty ECO change list still costs a full detailed route of 
 (routing only the changed nets stopped with a pin without access, DRT-1231, in run 15); after
 `replace_cell` the threshold-swap session's timer reads -6,754 ps of setup, so the swap loop
 judges setup by the paths it read before the swaps; the ECO's port-register trigger of 48 ps
-leaves 2 ps to sign-off's limit. Known weaknesses: the block clock's stop limit of one cycle has no
-margin and is checked only in the idle run; the hand-off SDC copies pick their reference register
-at SS alone.
+leaves 2 ps to sign-off's limit. Known weakness: the block clock's stop limit of one cycle has no
+margin and is checked only in the idle run.
 
 **RTL freeze** is declared at commit b69be3b, the last change to `rtl/` (the dispatcher's backlog
 counts only valid slots, found by the power run of run 8). Any later RTL change needs a reason from
@@ -113,7 +112,7 @@ floorplan and scan targets with `scripts/check_layout.py`.
 |---|---|
 | `make test` | the continuous-integration checks above, about 20 minutes on 8 threads |
 | `make signoff` | the flow to GDS, `signoff run signoff/xdc.toml` and every own check below on the final layout; fails if any of them fails |
-| `make handoff` | after `make signoff`: GDS, database, LEF, Liberty and SPEF for the slow, typical and fast corners, netlists with and without physical cells, and the SDC of each mode in `build/handoff` |
+| `make handoff` | after `make signoff`: GDS, database, LEF, Liberty and SPEF for the slow, typical and fast corners, netlists with and without physical cells, and the SDC of each mode and corner in `build/handoff` |
 | `make bench` | the eleven testbench runs in Verilator |
 | `make engine-test`, `frontend-test`, `backend-test` | unit benches |
 | `make model` | the two Murphi models (needs Debian's `rumur`; not run in CI) |
