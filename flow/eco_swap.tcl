@@ -82,12 +82,18 @@ utl::info FLW 762 "Swap ECO: $swapped drivers swapped to SLVT."
 
 set remaining [llength [slew_violators $aim]]
 utl::info FLW 763 "Swap ECO: $remaining nets still over [format %.0f $aim] ps."
+
+# After a round of swaps, OpenSTA's worst and total slack can read a required time of 0 ps at
+# endpoints whose paths were rebuilt (-6754 ps of setup at scan-enable pins in run 23). The
+# timer therefore starts afresh after each round, before anything reads it.
+sta::arrivals_invalid
+
 # Setup and hold
 # The aims leave room for the difference between this session, which times both corners
 # at once, and sign-off's one corner at a time (5 ps of hold at the fast corner on run 13).
 # A cell takes a slower twin only with 30 ps of setup slack, about three times what the
 # swap costs at the slow corner. The swaps go through replace_cell, so that the timer
-# follows them.
+# follows them, and each step reads the timing left by the step before.
 proc twin {inst faster} {
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base flavor]} {
@@ -158,6 +164,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       incr changed
     }
   }
+  sta::arrivals_invalid
+
   set early {}
   foreach path_end [find_timing_paths -path_delay min -scenes {slow fast} -slack_max $hold_aim \
                       -group_path_count 200 -endpoint_path_count 1] {
@@ -172,14 +180,33 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       incr changed
     }
   }
+  sta::arrivals_invalid
+
   set setup [expr {[sta::worst_slack_scene slow max] * 1e12}]
-  set hold [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) * 1e12}]
-  utl::info FLW 764 "Swap ECO pass $pass: $changed swaps, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps."
+  set hold_slow [expr {[sta::worst_slack_scene slow min] * 1e12}]
+  set hold_fast [expr {[sta::worst_slack_scene fast min] * 1e12}]
+  set hold [expr {min($hold_slow, $hold_fast)}]
+  utl::info FLW 764 [format "Swap ECO pass %d: %d swaps, then setup %.1f ps at SS, hold %.1f ps at SS and %.1f ps at FF." \
+                       $pass $changed $setup $hold_slow $hold_fast]
   if {$changed == 0 || ($setup >= $setup_aim && $hold >= $hold_aim)} {
     break
   }
 }
 utl::info FLW 765 "Swap ECO: $setup_swaps cells to a faster threshold, $hold_swaps to a slower one."
+
+# Worst slack against the worst path
+foreach scene {slow fast} {
+  foreach min_max {max min} {
+    set worst [expr {[sta::worst_slack_scene $scene $min_max] * 1e12}]
+    set path_end [lindex [find_timing_paths -path_delay $min_max -scenes $scene -sort_by_slack \
+                            -group_path_count 1 -endpoint_path_count 1] 0]
+    set path_slack [get_property $path_end slack]
+    if {abs($worst - $path_slack) > 0.5} {
+      utl::error FLW 767 [format "Swap ECO: worst %s slack at %s is %.1f ps, but its worst path has %.1f ps." \
+                            $min_max $scene $worst $path_slack]
+    }
+  }
+}
 
 set stage eco_swap
 source [file join [file dirname [info script]] stage_report.tcl]
