@@ -1110,9 +1110,14 @@ The flow repairs slew at the slow corner only. Some long scan-enable nets have m
 corner, where the kit's tables give up to 333 ps against Liberty's 320 ps (run 13). The last ECO
 step therefore swaps the driver of every net over 305 ps at either corner to its SLVT twin, which
 has the same footprint, so the routing is kept. The same step then mends the small setup and hold
-misses that detailed routing leaves, in up to four passes. Cells on a path with less than 4 ps of
-setup slack take a faster twin, and cells on a path with less than 8 ps of hold slack take a slower
-one if they have more than 30 ps of setup slack.
+misses that detailed routing leaves, in up to four passes. In each pass, cells on a path with less
+than 4 ps of setup slack take a faster twin, and then cells on a path with less than 8 ps of hold
+slack take a slower one if they still have more than 30 ps of setup slack. Each of these rounds
+reads the timing that the swaps before it left. The timer is brought up to date in full after every
+round, because OpenSTA's incremental worst and total slack can read a required time of zero at
+endpoints whose paths were rebuilt (run 26). The passes end once setup and hold meet these aims or
+a pass swaps nothing, and the step stops with an error if its worst slack at either corner differs
+from that of its worst path by more than 0.5 ps.
 
 Verification
 ============
