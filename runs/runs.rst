@@ -307,3 +307,16 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - the flow's -1.8 ps at FF came from a -20 ps minimum input delay that OpenSTA kept in the
        SDC of every stage after the tree; flow and sign-off now within 2.9 ps at every corner
        (r23b-correlation.rst)
+   * - 26
+     - f80fa47
+     - threshold swaps and final report again on run 23's routed database, with the tree
+       stage's input margin taken out of the SDC
+     - +7.7
+     - 0.0
+     - +29.8 (SS), +8.6 (FF) after the swaps; +30.7, +8.6 in the final report
+     - n/a
+     - n/a
+     - 14,982
+     - the swaps' -6,754.1 ps was a stale worst slack (required time 0 at scan-enable pins); the
+       timer is updated after each round, and a fresh session agrees within 0.05 ps
+       (r26-threshold-swaps.rst)
