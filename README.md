@@ -85,12 +85,16 @@ Done so far:
   from it for FF setup (another reference register), 0.4 ps for TT setup and 0 ps for TT hold.
 - The final report no longer runs the platform's IR analysis, which assumes a 140 um bump pattern
   (9.66% on VDD in run 23). IR is judged by sign-off's ir check and the own full-load map.
+- The threshold swaps read -6,754 ps of setup after their swaps in run 23. That was OpenSTA's
+  incremental worst slack with a required time of zero at scan-enable pins, not a swap. The timer
+  is now brought up to date after each round, and on run 23's routed database the stage reads
+  +7.7 ps setup at SS and +8.6 ps hold at FF after the same 76 swaps, within 0.05 ps of a fresh
+  session (run 26).
 
 Open items of release 1.0 that release 1.1 takes up: the mean insertion delay and the hold
 buffers above; a non-empty ECO change list still costs a full detailed route of about 2 h 40 min
-(routing only the changed nets stopped with a pin without access, DRT-1231, in run 15); after
-`replace_cell` the threshold-swap session's timer reads -6,754 ps of setup, so the swap loop
-judges setup by the paths it read before the swaps; the ECO's port-register trigger of 48 ps
+(routing only the changed nets stopped with a pin without access, DRT-1231, in run 15); the
+ECO's port-register trigger of 48 ps
 leaves 2 ps to sign-off's limit. Known weakness: the block clock's stop limit of one cycle has no
 margin and is checked only in the idle run.
 
