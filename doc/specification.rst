@@ -1125,6 +1125,55 @@ endpoints whose paths were rebuilt (run 26). The passes end once setup and hold 
 a pass swaps nothing, and the step stops with an error if its worst slack at either corner differs
 from that of its worst path by more than 0.5 ps.
 
+Hold margin
+-----------
+
+Hold is repaired once, at the tree stage, with 10 ps to spare at the slow and fast corners and
+estimated parasitics. For that call the flow frees the kit's hold delay cells (``HB1xp67`` to
+``HB4xp67``), which the platform bars with every other ``xp`` cell. At FF and 1.44 fF of load
+``HB4xp67`` delays 40.7 ps against 12.8 ps for ``BUFx2``, for 1.4 times the area. On run 23's
+placement and tree one call with these cells added 1,658 of them, 334 on scan paths, where run 23's
+two calls of ``BUFx2`` (10 ps, then 20 ps with a further 20 ps at the inputs) added 13,317 (run 27).
+
+The margin covers the drift of hold slack from the tree stage's estimate to the routed result.
+Measured on run 23, endpoint by endpoint at FF (``scripts/hold_drift.tcl`` and
+``scripts/hold_drift.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count within 50 ps
+     - Drift, 1% worst
+     - Worst
+     - Share beyond -10 ps
+   * - Scan inputs
+     - 14,365
+     - -4.2 ps
+     - -22.7 ps
+     - 0.17%
+   * - Inputs fed from a port
+     - 175
+     - -10.4 ps
+     - -16.5 ps
+     - 1.14%
+   * - Other register inputs
+     - 3,936
+     - -12.4 ps
+     - -38.8 ps
+     - 1.85%
+   * - SRAM inputs
+     - 1,010
+     - -21.1 ps
+     - -28.3 ps
+     - 10.79%
+
+A scan input shares most of its clock path with the flop that drives it, so it drifts least. The
+SRAM inputs drift most, with their clock feeds and pins on M4. Each picosecond of margin above
+10 ps costs about 900 buffers (runs 19 to 23), so we keep 10 ps, and the endpoints that still miss
+after routing, a few tens in this population, go to the ECO. It repairs every setup and hold miss
+that the extracted parasitics show and routes only the nets it changed (see the clock tree section).
+
 Verification
 ============
 

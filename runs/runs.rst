@@ -320,3 +320,15 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - the swaps' -6,754.1 ps was a stale worst slack (required time 0 at scan-enable pins); the
        timer is updated after each round, and a fresh session agrees within 0.05 ps
        (r26-threshold-swaps.rst)
+   * - 27
+     - ac7f916 with the hold delay cells freed in one 10 ps call (trial)
+     - tree stage and global route on run 23's placement; global route's bounded hold repair
+       stopped after 70 minutes
+     - +4.6 (tree stage), +10.5 (global route)
+     - 0.0
+     - +13.6 (SS), +9.6 (FF), tree stage; -5.8 (FF) at global route
+     - 0
+     - n/a
+     - 14,173 (tree stage)
+     - 1,658 ``HB4xp67`` hold buffers, 334 on scan paths, against 13,317 ``BUFx2``; hold drift
+       of run 23 by endpoint class (r27-hold-cells.rst)
