@@ -321,7 +321,7 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
        timer is updated after each round, and a fresh session agrees within 0.05 ps
        (r26-threshold-swaps.rst)
    * - 27
-     - ac7f916 with the hold delay cells freed in one 10 ps call (trial)
+     - f00c7c2 (trial branch: one 10 ps hold call with the delay cells freed)
      - tree stage and global route on run 23's placement; global route's bounded hold repair
        stopped after 70 minutes
      - +4.6 (tree stage), +10.5 (global route)
