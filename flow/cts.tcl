@@ -302,19 +302,16 @@ if {![info exists ::sram_clock_nets]} {
   # margin of 10 ps had mended (runs 19 and 20). Hold is therefore repaired first with 10 ps
   # and then with the full margin, and input ports get their own margin in the second call.
   repair_timing_helper -setup
-  repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
 
-  # OpenSTA keeps the lower of two minimum delays on an input that counts from a reference
-  # pin, and cannot unset it, so the input margin below would stay in the SDC that this stage
-  # writes. In run 23 the ECO and the final report then read -1.8 ps of hold at FF on an
-  # ingress input, against +8.6 ps on the worst endpoint in sign-off. The constraints are
-  # therefore written here, ahead of the margin, and the flow hands this file to the later
-  # stages.
+  # Hold delay cells
+  # The platform bars every cell with "xp" in its name, the kit's hold buffers (HB1xp67 to
+  # HB4xp67) among them. At FF, HB4xp67 delays about three times as long as BUFx2 for 1.4
+  # times the area.
+  set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $hold_cells
   write_sdc -no_timestamp $::env(RESULTS_DIR)/xdc_cts.sdc
-  set ::input_hold_margin 20.0
-  set_input_delay {*}$outside -min [expr {-$::input_hold_margin}] $hold_margin_inputs
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
-  unset ::input_hold_margin
+  repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
+  set_dont_use $hold_cells
   detailed_placement
   source [file join [file dirname [info script]] connect.tcl]
   check_placement -verbose
