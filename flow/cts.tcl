@@ -298,18 +298,16 @@ if {![info exists ::sram_clock_nets]} {
   set stage cts_built
   source [file join [file dirname [info script]] stage_report.tcl]
 
-  # With 20 or 25 ps of margin in one call, hold repair left a scan input at -43 ps that a
-  # margin of 10 ps had mended (runs 19 and 20). Hold is therefore repaired first with 10 ps
-  # and then with the full margin, and input ports get their own margin in the second call.
   repair_timing_helper -setup
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/xdc_cts.sdc
 
-  # Hold delay cells
-  # The platform bars every cell with "xp" in its name, the kit's hold buffers (HB1xp67 to
-  # HB4xp67) among them. At FF, HB4xp67 delays about three times as long as BUFx2 for 1.4
-  # times the area.
+  # Hold in one call with the kit's delay cells
+  # The platform bars every cell with "xp" in its name, the hold delay cells HB1xp67 to
+  # HB4xp67 among them. At FF, HB4xp67 delays about three times as long as BUFx2 for 1.4
+  # times the area. The 10 ps margin covers most of the drift to the routed result, and
+  # the ECO repairs what is left.
   set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   unset_dont_use $hold_cells
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/xdc_cts.sdc
   repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
   set_dont_use $hold_cells
   detailed_placement
