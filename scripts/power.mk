@@ -14,7 +14,7 @@ POWER_BENCH := $(shell $(PYTHON) -c "import json;print(' '.join(json.load(open('
 POWER_ENV = POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(POWER_DIR) PLATFORM_DIR=$(POWER_PLATFORM)
 POWER_OPENROAD = $(POWER_ENV) openroad -no_init -no_splash -threads $(POWER_THREADS) -exit
 
-.PHONY: power-ratios idle-sram-enable ir-map power-force
+.PHONY: power-ratios idle-sram-enable ir-map clock-power-parts power-force
 
 # The products below belong to one database. It is named by path, time and size rather than
 # by a dependency, because the flow has a rule for it and a dependency would start the flow.
@@ -60,3 +60,7 @@ idle-sram-enable: $(POWER_DIR)/idle.saif
 ir-map: $(POWER_DIR)/full_load.saif
 	$(POWER_OPENROAD) scripts/power_ir.tcl
 	$(PYTHON) scripts/power_ir_map.py $(POWER_DIR) $(POWER_MAP)
+
+# Clock-tree power of the full-load workload by part of the tree
+clock-power-parts: $(POWER_DIR)/full_load.saif
+	$(POWER_OPENROAD) scripts/clock_power.tcl

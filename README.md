@@ -127,7 +127,7 @@ floorplan and scan targets with `scripts/check_layout.py`.
 | `make ir`, `make power-sources` | early static IR at placement, and sign-off's bump feed points |
 | `make scan-shift`, `reset-four-state`, `cell-shares`, `layout-final`, `hold-buffers` | the project's own checks of a database (default `build/flow/final.odb`) |
 | `make clock-targets`, `clock-power`, `cell-power`, `flow-timing` | release 1.1 targets, after `make signoff` has written sign-off's report and parasitics and the power report |
-| `make power-ratios`, `idle-sram-enable`, `ir-map` | workload power, idle SRAM enables and the full-load IR map |
+| `make power-ratios`, `idle-sram-enable`, `ir-map`, `clock-power-parts` | workload power, idle SRAM enables, the full-load IR map and the clock-tree power by part of the tree |
 | `python3 scripts/liberty_ports.py SLOW.lib TYPICAL.lib FAST.lib` | the port-group arcs of the hand-off Liberty views as a table (the one in the integration notes) |
 
 Tools: `signoff` (the project's sign-off command, which alone decides whether the design is signed
