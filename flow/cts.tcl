@@ -12,9 +12,17 @@ foreach inst [$block getInsts] {
 if {![info exists ::sram_clock_nets]} {
 
   # Clock wires
-  # The platform estimates clock wires at 51 ohm/um, but the tree runs on M4 and above,
-  # where M5's 19 ohm/um is the better figure.
-  set_wire_rc -clock -layer M5
+  # Nets between clock cells are routed on a layer range of their own, and the tree is built
+  # and timed against the same layers. The platform's 51 ohm/um would hold for none of them.
+  lassign [split $::env(CLOCK_ROUTING_LAYERS) -] lowest highest
+  set tech [ord::get_db_tech]
+  set clock_layers {}
+  for {set level [[$tech findLayer $lowest] getRoutingLevel]} \
+    {$level <= [[$tech findLayer $highest] getRoutingLevel]} {incr level} {
+    lappend clock_layers [[$tech findRoutingLayer $level] getName]
+  }
+  set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
+  set_wire_rc -clock -layers $clock_layers
 
   # The tree builder puts the SRAMs on a macro tree of their own, which clocks them well
   # ahead of the flops around them. Their clock pins are taken off the tree here and hung
@@ -26,7 +34,15 @@ if {![info exists ::sram_clock_nets]} {
     $clock_pin disconnect
   }
 
+  # Trunk by script, local trees by the tree builder
+  source [file join [file dirname [info script]] clock_tree.tcl]
+  set local_nets [build_clock_tree]
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -delay_buffer_derate 0 \
+    -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $local_nets " "]]
+
 } else {
+
+  release_clock_tree
 
   # Leaf buffers at their loads
   # The tree builder leaves a leaf buffer where its branch of the tree ends, which can lie
@@ -35,7 +51,8 @@ if {![info exists ::sram_clock_nets]} {
   # limit of 60 ps, although the estimate here had stayed within the 50 ps of the passes
   # below. Every leaf buffer (one that drives no buffer or inverter) more than 10 um from
   # the centroid of its loads is moved onto it, so that the long wire runs on its input,
-  # from a larger driver with fewer loads. The legalisation below places it.
+  # from a larger driver with fewer loads. The legalisation below places it. The trunk's
+  # own cells stay where they were placed.
   set leaf_distance 10.0
   set leaves_moved 0
   foreach net [$block getNets] {
@@ -43,7 +60,8 @@ if {![info exists ::sram_clock_nets]} {
       continue
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] \
+      || [[$driver getInst] getPlacementStatus] eq "FIRM"} {
       continue
     }
     set buffer [$driver getInst]
@@ -214,6 +232,7 @@ if {![info exists ::sram_clock_nets]} {
 
     set resized 0
     set worst_slew 0
+    set worst_driver ""
     foreach driver $drivers {
       lassign $driver inst net
       set slew 0
@@ -223,7 +242,10 @@ if {![info exists ::sram_clock_nets]} {
           set slew [expr {max($slew, [get_property $pin slew_max])}]
         }
       }
-      set worst_slew [expr {max($worst_slew, $slew)}]
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_driver "[$inst getName] ([[$inst getMaster] getName])"
+      }
       if {$slew <= $slew_limit} {
         continue
       }
@@ -239,7 +261,7 @@ if {![info exists ::sram_clock_nets]} {
         }
       }
     }
-    utl::info FLW 712 "Clock tree pass $pass: worst slew [format %.1f $worst_slew] ps, $resized drivers upsized."
+    utl::info FLW 712 "Clock tree pass $pass: worst slew [format %.1f $worst_slew] ps from $worst_driver, $resized drivers upsized."
     if {$resized == 0} {
       break
     }
@@ -281,14 +303,17 @@ if {![info exists ::sram_clock_nets]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 
-  # Port registers
-  # The builder balances the register groups against each other, which leaves a port
-  # register up to 100 ps from the mean arrival (run 13). Late subtrees are moved up their
-  # delay chains and early registers get delay buffers. We aim at 30 ps against the
-  # limit of 50, because routing and extraction move the offsets from these estimates.
+  # Branches of the ingress gate and the ungated registers, and then the port registers
   source [file join [file dirname [info script]] port_clock.tcl]
+  balance_clock_branches
+
+  # Port registers
+  # The trunk brings the registers of every route near the mean, but the local trees under the
+  # gates differ by a stage or two. Late subtrees of port registers are moved up their clock
+  # path and early registers get delay buffers. The aim is sign-off's target of 40 ps less the
+  # drift from here to the routed result (see the specification).
   set ::port_limit 50.0
-  set ::port_aim 30.0
+  set ::port_aim $::env(TREE_PORT_AIM)
   set ::clock_delay_prefix port_clkdelay_
   set port_registers [port_registers]
   report_port_offsets "Built tree" [port_offsets $port_registers]
@@ -298,23 +323,17 @@ if {![info exists ::sram_clock_nets]} {
   set stage cts_built
   source [file join [file dirname [info script]] stage_report.tcl]
 
-  # With 20 or 25 ps of margin in one call, hold repair left a scan input at -43 ps that a
-  # margin of 10 ps had mended (runs 19 and 20). Hold is therefore repaired first with 10 ps
-  # and then with the full margin, and input ports get their own margin in the second call.
   repair_timing_helper -setup
-  repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
 
   # OpenSTA keeps the lower of two minimum delays on an input that counts from a reference
-  # pin, and cannot unset it, so the input margin below would stay in the SDC that this stage
-  # writes. In run 23 the ECO and the final report then read -1.8 ps of hold at FF on an
-  # ingress input, against +8.6 ps on the worst endpoint in sign-off. The constraints are
-  # therefore written here, ahead of the margin, and the flow hands this file to the later
-  # stages.
+  # pin, and cannot unset it, so the SDC is written here, ahead of any change to the input
+  # budgets, and the flow hands this file to the later stages.
   write_sdc -no_timestamp $::env(RESULTS_DIR)/xdc_cts.sdc
-  set ::input_hold_margin 20.0
-  set_input_delay {*}$outside -min [expr {-$::input_hold_margin}] $hold_margin_inputs
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
-  unset ::input_hold_margin
+
+  # Hold in one call, with the margin that covers the drift to the routed result
+  set before [instance_names]
+  repair_timing -hold -hold_margin $::env(TREE_HOLD_MARGIN) -setup_margin 0 -verbose
+  report_hold_buffers cts $before
   detailed_placement
   source [file join [file dirname [info script]] connect.tcl]
   check_placement -verbose
@@ -322,4 +341,5 @@ if {![info exists ::sram_clock_nets]} {
 
   set stage cts
   source [file join [file dirname [info script]] stage_report.tcl]
+  report_hold_classes cts
 }

@@ -104,8 +104,8 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_KEYS)/place.key
 	$(call flow_built,place)
 
 CTS_KEY = $(call flow_key,cts,cts.odb,place, \
-	$(FLOW_CONFIG_FLOORPLAN) flow/cts.mk flow/cts.tcl flow/port_clock.tcl flow/connect.tcl \
-	flow/stage_report.tcl constraints/flow.sdc)
+	$(FLOW_CONFIG_FLOORPLAN) flow/cts.mk flow/route.mk flow/cts.tcl flow/clock_tree.tcl \
+	flow/port_clock.tcl flow/connect.tcl flow/stage_report.tcl constraints/flow.sdc)
 $(FLOW_KEYS)/cts.key: FORCE | $(FLOW_KEYS)/tools.key $(FLOW_DIR)/place.odb
 	+@$(CTS_KEY)
 
@@ -117,7 +117,8 @@ $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/place.odb $(FLOW_KEYS)/cts.key
 	$(call flow_built,cts)
 
 GRT_KEY = $(call flow_key,grt,grt.odb,cts, \
-	$(FLOW_CONFIG) flow/groute.tcl flow/groute_repair.tcl flow/connect.tcl flow/stage_report.tcl)
+	$(FLOW_CONFIG) flow/groute.tcl flow/groute_repair.tcl flow/clock_tree.tcl flow/connect.tcl \
+	flow/stage_report.tcl)
 $(FLOW_KEYS)/grt.key: FORCE | $(FLOW_KEYS)/tools.key $(FLOW_DIR)/cts.odb
 	+@$(GRT_KEY)
 

@@ -11,9 +11,12 @@
 # trigger of -10 ps, which costs a second detailed route. Hold is therefore repaired here too,
 # with 5 ps to spare, but only when at most 100 endpoints lie within that margin; beyond that
 # the step is skipped with a warning and the misses go on to the ECO.
+source [file join [file dirname [info script]] clock_tree.tcl]
+
 rename repair_timing_helper repair_timing_helper_setup_and_hold
 proc repair_timing_helper {args} {
   repair_timing_helper_setup_and_hold -setup {*}$args
+  set before [instance_names]
 
   set hold_margin 5.0
   set hold_limit 100
@@ -28,4 +31,6 @@ proc repair_timing_helper {args} {
     utl::info FLW 732 "Global route: $count endpoints within $hold_margin ps of a hold miss, repairing hold."
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
   }
+  report_hold_buffers grt $before
+  report_hold_classes grt
 }

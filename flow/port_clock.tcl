@@ -162,31 +162,92 @@ proc report_port_offsets {label offsets} {
   }
 }
 
+# Registers in the clock subtree that starts at a clock cell
+proc subtree_registers {inst} {
+  set found {}
+  set cells [list $inst]
+  while {[llength $cells]} {
+    set cell [lindex $cells 0]
+    set cells [lrange $cells 1 end]
+    foreach output [$cell getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[is_register $load]} {
+          lappend found $load
+        } elseif {[is_clock_cell $load]} {
+          lappend cells $load
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A buffer that drives one load only, such as a stage of a delay chain or of a branch
+# without a split
+proc is_chain_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads == 1}]
+}
+
 # Late port registers
 # A late subtree is moved to a net further up its own clock path, whose arrival is earlier
 # by the shift that brings its port registers nearest the mean at both corners. The
-# subtree starts at the cell that the nearest delay chain drives. Chain buffers left
-# without a load are removed. Subtrees can lie inside one another, so each pass moves
-# only the outermost ones and the next pass measures again.
+# subtree starts at the cell that the nearest chain of single-load buffers drives, if port
+# registers are at least half of its registers, and otherwise at the register itself.
+# Chain buffers left without a load are removed. Subtrees can lie inside one another, so
+# each pass moves only the outermost ones and the next pass measures again.
 proc move_late_subtrees {registers offsets} {
   set block [ord::get_db_block]
+  set is_port {}
+  foreach inst $registers {
+    dict set is_port [$inst getName] 1
+  }
   set groups {}
+  set shares {}
   foreach inst $registers {
     set name [$inst getName]
     if {[tcl::mathfunc::max {*}[dict values [dict get $offsets $name]]] <= $::port_aim} {
       continue
     }
     set path [clock_path $inst]
-    set top ""
+    set top $inst
     for {set index 0} {$index < [llength $path]} {incr index} {
-      if {[string match delaybuf_* [[lindex $path $index] getName]]} {
-        set top [expr {$index > 0 ? [lindex $path [expr {$index - 1}]] : $inst}]
+      if {[is_chain_buffer [lindex $path $index]]} {
+        if {$index > 0} {
+          set top [lindex $path [expr {$index - 1}]]
+        }
         break
       }
     }
-    if {$top eq ""} {
-      utl::warn FLW 751 "No delay chain ahead of late port register $name."
-      continue
+    if {$top ne $inst} {
+      if {![dict exists $shares [$top getName]]} {
+        set below [subtree_registers $top]
+        set ports 0
+        foreach register $below {
+          if {[dict exists $is_port [$register getName]]} {
+            incr ports
+          }
+        }
+        dict set shares [$top getName] [expr {double($ports) / max(1, [llength $below])}]
+      }
+      if {[dict get $shares [$top getName]] < 0.5} {
+        set top $inst
+      }
     }
     dict lappend groups [$top getName] $inst
   }
@@ -218,7 +279,7 @@ proc move_late_subtrees {registers offsets} {
     }
     set below {}
     foreach inst $registers {
-      if {[lsearch [clock_path $inst] $top] >= 0} {
+      if {$inst eq $top || [lsearch [clock_path $inst] $top] >= 0} {
         lappend below $inst
       }
     }
@@ -267,7 +328,7 @@ proc move_late_subtrees {registers offsets} {
         }
       }
       set driver [$old_net getFirstOutput]
-      if {$loads > 0 || $driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+      if {$loads > 0 || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         break
       }
       set buffer [$driver getInst]

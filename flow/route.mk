@@ -10,3 +10,6 @@ export PRE_DETAIL_ROUTE_TCL = $(XDC_ROOT)/flow/notch_edge.tcl
 # Final report
 export PRE_FINAL_REPORT_TCL = $(XDC_ROOT)/flow/final.tcl
 export POST_FINAL_REPORT_TCL = $(XDC_ROOT)/flow/final.tcl
+
+# Clock nets between clock cells, at the tree stage and in global route
+export CLOCK_ROUTING_LAYERS = M6-M7

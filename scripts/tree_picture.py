@@ -1,0 +1,164 @@
+"""Generates the picture of the xdc clock trunk over the floorplan as a PNG; run with openroad -python.
+
+The trunk is found from the clk port through the clock cells that the tree stage holds in place
+(placement status FIRM): the mux, the block gate, the trunk and branch buffers, the taps and the
+engine and ingress gates. Usage: openroad -python scripts/tree_picture.py DATABASE PICTURE
+"""
+
+import argparse
+import struct
+import zlib
+
+import odb
+
+BACKGROUND = (255, 255, 255)
+NOTCH = (40, 40, 40)
+MACRO = (150, 150, 150)
+REGISTER = (225, 225, 225)
+TRUNK = (30, 90, 200)
+BRANCH = (20, 160, 60)
+TAP = (230, 120, 20)
+GATE = (200, 30, 30)
+
+
+def write_png(path, width, height, pixels):
+    raw = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
+
+    def chunk(kind, data):
+        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+
+    with open(path, "wb") as stream:
+        stream.write(b"\x89PNG\r\n\x1a\n")
+        stream.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        stream.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        stream.write(chunk(b"IEND", b""))
+
+
+def centre(box):
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+def input_loads(net):
+    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+
+
+def output_net(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            return iterm.getNet()
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("database")
+    parser.add_argument("picture")
+    parser.add_argument("--um-per-pixel", type=float, default=0.5)
+    args = parser.parse_args()
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.database)
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    scale = dbu * args.um_per_pixel
+    die = block.getDieArea()
+    width = int(die.dx() / scale) + 1
+    height = int(die.dy() / scale) + 1
+    pixels = bytearray(BACKGROUND * (width * height))
+
+    def dot(x, y, colour):
+        if 0 <= x < width and 0 <= y < height:
+            index = ((height - 1 - y) * width + x) * 3
+            pixels[index:index + 3] = bytes(colour)
+
+    def to_pixel(point):
+        return (int((point[0] - die.xMin()) / scale), int((point[1] - die.yMin()) / scale))
+
+    def fill(rect, colour):
+        x0 = max(0, int((rect.xMin() - die.xMin()) / scale))
+        x1 = min(width, max(x0 + 1, int((rect.xMax() - die.xMin()) / scale)))
+        y0 = max(0, int((rect.yMin() - die.yMin()) / scale))
+        y1 = min(height, max(y0 + 1, int((rect.yMax() - die.yMin()) / scale)))
+        for y in range(y0, y1):
+            row = (height - 1 - y) * width
+            pixels[(row + x0) * 3:(row + x1) * 3] = bytes(colour) * (x1 - x0)
+
+    def square(point, half, colour):
+        x, y = to_pixel(point)
+        for dy in range(-half, half + 1):
+            for dx in range(-half, half + 1):
+                dot(x + dx, y + dy, colour)
+
+    # Wires are drawn as the router runs them, one leg in x and one in y
+    def wire(start, end, colour):
+        (x0, y0), (x1, y1) = to_pixel(start), to_pixel(end)
+        for x in range(min(x0, x1), max(x0, x1) + 1):
+            dot(x, y0, colour)
+            dot(x, y0 + 1, colour)
+        for y in range(min(y0, y1), max(y0, y1) + 1):
+            dot(x1, y, colour)
+            dot(x1 + 1, y, colour)
+
+    # Floorplan
+    for blockage in block.getBlockages():
+        if not blockage.isSoft():
+            fill(blockage.getBBox(), NOTCH)
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isSequential() and not master.isBlock():
+            fill(inst.getBBox(), REGISTER)
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            fill(inst.getBBox(), MACRO)
+
+    # Trunk and branches from the clock pin, through the cells held in place
+    port = block.findBTerm("clk")
+    wires = []
+    taps = []
+    gates = []
+    visited = set()
+    queue = [(port.getNet(), centre(port.getBBox()), False)]
+    while queue:
+        net, source, branch = queue.pop()
+        for iterm in input_loads(net):
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            point = centre(inst.getBBox())
+            held = inst.getPlacementStatus() == "FIRM"
+            if not held:
+                continue
+            is_gate = master.startswith("ICG")
+            kind = BRANCH if branch or master.startswith("BUFx6f") else TRUNK
+            wires.append((source, point, kind))
+            if inst.getName() in visited:
+                continue
+            visited.add(inst.getName())
+            output = output_net(inst)
+            if is_gate:
+                gates.append(point)
+            if output is None:
+                continue
+            loads = input_loads(output)
+            if master.startswith("BUF") and loads and not any(
+                    load.getInst().getPlacementStatus() == "FIRM" for load in loads):
+                taps.append(point)
+            if not is_gate or not gates[1:]:
+                queue.append((output, point, kind == BRANCH))
+
+    for start, end, colour in wires:
+        if colour == BRANCH:
+            wire(start, end, colour)
+    for start, end, colour in wires:
+        if colour == TRUNK:
+            wire(start, end, colour)
+    for point in taps:
+        square(point, 3, TAP)
+    for point in gates:
+        square(point, 4, GATE)
+
+    write_png(args.picture, width, height, pixels)
+    print(f"{args.picture}: {width} x {height} pixels, {args.um_per_pixel} um a pixel, "
+          f"{len(wires)} trunk and branch wires, {len(taps)} taps, {len(gates)} gates")
+
+
+main()
