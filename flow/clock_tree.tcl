@@ -466,9 +466,9 @@ proc balance_clock_branches {} {
     }
   }
 
-  # Registers on the block clock: chains set in two rounds, each measured
+  # Registers on the block clock: chains set in three rounds, each measured
   set master [[ord::get_db] findMaster $::env(TREE_BRANCH_BUFFER)]
-  for {set round 0} {$round < 2} {incr round} {
+  for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set changes {}

@@ -37,7 +37,7 @@ if {![info exists ::sram_clock_nets]} {
   # Trunk by script, local trees by the tree builder
   source [file join [file dirname [info script]] clock_tree.tcl]
   set local_nets [build_clock_tree]
-  set ::env(CTS_ARGS) [list -sink_clustering_enable -delay_buffer_derate 0 \
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -delay_buffer_derate 0 -dont_use_dummy_load \
     -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $local_nets " "]]
 
 } else {
@@ -97,6 +97,14 @@ if {![info exists ::sram_clock_nets]} {
     }
   }
   utl::info FLW 714 "$leaves_moved leaf clock buffers moved onto the centroid of their loads."
+
+  # Branches and chains set by measured arrival
+  # The branches of the ingress gate and the ungated registers and the chains ahead of the
+  # registers on the block clock are set here, ahead of the SRAM feeds, because a feed may
+  # hang on any buffered net of the register tree.
+  source [file join [file dirname [info script]] port_clock.tcl]
+  set_propagated_clock [all_clocks]
+  balance_clock_branches
 
   # SRAM clock pins
   # Each SRAM is fed from the net of the register tree whose arrival, plus a chain of
@@ -302,10 +310,6 @@ if {![info exists ::sram_clock_nets]} {
   source $::env(XDC_FLOW_SDC)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-
-  # Branches of the ingress gate and the ungated registers, and then the port registers
-  source [file join [file dirname [info script]] port_clock.tcl]
-  balance_clock_branches
 
   # Port registers
   # The trunk brings the registers of every route near the mean, but the local trees under the
