@@ -253,15 +253,20 @@ proc build_clock_tree {} {
   [$block_gate findITerm CLK] disconnect
   [$block_gate findITerm CLK] connect $::tree_clock_net
 
-  # Taps: the block clock's registers and register-group gates in groups, each driven from
-  # a buffer at its centroid
-  set items {}
+  # Taps: the block clock's register-group gates in groups, each driven from a buffer at
+  # its centroid
+  set gate_items {}
+  set register_items {}
   foreach iterm $block_loads {
-    lappend items [concat [tree_centre $iterm] $iterm]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gate_items [concat [tree_centre $iterm] $iterm]
+    } else {
+      lappend register_items [concat [tree_centre $iterm] $iterm]
+    }
   }
   set ends {}
   set ::tree_taps {}
-  foreach group [tree_split $items $::tree_span_limit $::env(TREE_TAP_LOADS)] {
+  foreach group [tree_split $gate_items $::tree_span_limit $::env(TREE_TAP_LOADS)] {
     lassign [tree_centroid $group] x y
     incr ::tree_count
     set tap [odb::dbInst_create $block $trunk_master clock_tree_$::tree_count]
@@ -280,40 +285,55 @@ proc build_clock_tree {} {
   }
 
   # Registers on the block clock
-  # A register on a tap or an engine gate would arrive a register-group gate and its local
-  # tree (about 110 ps at SS) ahead of the registers behind such gates. These registers are
-  # taken onto a net of their own, driven through a short chain of buffers at their
-  # centroid. The chain length is measured once the local trees are built.
+  # A register on the block clock or on an engine gate would arrive a register-group gate and
+  # its local tree (about 110 ps at SS) ahead of the registers behind such gates. The block
+  # clock's registers are grouped like the gates, and each group is driven through a short
+  # chain of buffers at its centroid. The groups are reached through a trunk of their own
+  # with more levels than the gates' trunk, so that most of the delay sits in the few
+  # buffers near the root that every group shares. The registers beside the gates under an
+  # engine gate get a chain from the engine gate. The chain lengths are measured once the
+  # local trees are built.
   set ::tree_register_groups {}
-  set stages $::env(TREE_REGISTER_STAGES)
-  set nets [lmap gate $engine_gates {[$gate findITerm GCLK] getNet}]
-  foreach net [concat $::tree_taps $nets] {
-    set registers {}
-    foreach iterm [tree_loads $net] {
+  set register_ends {}
+  set groups {}
+  foreach group [tree_split $register_items $::tree_span_limit $::env(TREE_TAP_LOADS)] {
+    lappend groups [list $group 1]
+  }
+  foreach gate $engine_gates {
+    set items {}
+    foreach iterm [tree_loads [[$gate findITerm GCLK] getNet]] {
       if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        lappend registers $iterm
+        lappend items [concat [tree_centre $iterm] $iterm]
       }
     }
-    if {![llength $registers]} {
-      continue
+    if {[llength $items]} {
+      lappend groups [list $items 0]
     }
-    set items [lmap iterm $registers {tree_centre $iterm}]
-    lassign [tree_centroid $items] x y
-    set chain_net $net
+  }
+  foreach entry $groups {
+    lassign $entry group on_trunk
+    lassign [tree_centroid $group] x y
+    set chain_net [[lindex $group 0 2] getNet]
     set chain {}
-    for {set stage 0} {$stage < $stages} {incr stage} {
+    for {set stage 0} {$stage < $::env(TREE_REGISTER_STAGES)} {incr stage} {
       set buffer [tree_buffer $branch_master $chain_net $x $y]
       lappend chain $buffer
       set chain_net [[$buffer findITerm Y] getNet]
     }
-    foreach iterm $registers {
+    foreach item $group {
+      set iterm [lindex $item 2]
       $iterm disconnect
       $iterm connect $chain_net
     }
     # The last net of the chain is left to the tree builder
     set ::tree_nets [lrange $::tree_nets 0 end-1]
     lappend ::tree_taps $chain_net
-    lappend ::tree_register_groups [list $net $chain $chain_net]
+    lappend ::tree_register_groups [list $chain $chain_net]
+    if {$on_trunk} {
+      set chain_input [[lindex $chain 0] findITerm A]
+      $chain_input disconnect
+      lappend register_ends [concat [tree_centre [lindex $chain 0]] $chain_input]
+    }
   }
 
   # Engine gates at the tap level, at the centroid of their loads
@@ -333,6 +353,8 @@ proc build_clock_tree {} {
     [expr {$root_x + ([[$block_gate getMaster] getWidth] + [$root_master getWidth]) / 2}] $root_y]
   lassign [tree_centre $root] root_x root_y
   tree_grow [[$root findITerm Y] getNet] $root_x $root_y $ends $levels $trunk_master
+  tree_grow [[$root findITerm Y] getNet] $root_x $root_y $register_ends \
+    [expr {$levels + $::env(TREE_REGISTER_LEVELS)}] $trunk_master
 
   grow_clock_branches
 
@@ -473,7 +495,7 @@ proc balance_clock_branches {} {
     sta::worst_slack_cmd max
     set changes {}
     foreach group $::tree_register_groups {
-      lassign $group net chain chain_net
+      lassign $group chain chain_net
       set registers [subtree_registers [lindex $chain end]]
       set sum 0.0
       foreach register $registers {
@@ -489,7 +511,8 @@ proc balance_clock_branches {} {
     set removed 0
     set groups {}
     foreach group $::tree_register_groups change $changes {
-      lassign $group net chain chain_net
+      lassign $group chain chain_net
+      set net [[[lindex $chain 0] findITerm A] getNet]
       while {$change > 0} {
         set first [lindex $chain 0]
         lassign [tree_centre $first] x y
@@ -512,7 +535,7 @@ proc balance_clock_branches {} {
         incr change
         incr removed
       }
-      lappend groups [list $net $chain $chain_net]
+      lappend groups [list $chain $chain_net]
     }
     set ::tree_register_groups $groups
     utl::info FLW 779 "Registers on the block clock, round $round: [llength $groups] chains, $added buffers added, $removed removed."
@@ -520,7 +543,7 @@ proc balance_clock_branches {} {
 
   detailed_placement
   foreach group $::tree_register_groups {
-    foreach cell [lindex $group 1] {
+    foreach cell [lindex $group 0] {
       $cell setPlacementStatus FIRM
     }
   }

@@ -113,37 +113,52 @@ def main():
 
     # Trunk and branches from the clock pin, through the cells held in place
     port = block.findBTerm("clk")
-    wires = []
-    taps = []
+    edges = []
+    children = {}
     gates = []
-    visited = set()
-    queue = [(port.getNet(), centre(port.getBBox()), False)]
+    cells = {}
+    queue = [(port.getNet(), centre(port.getBBox()), None)]
     while queue:
-        net, source, branch = queue.pop()
+        net, source, parent = queue.pop()
         for iterm in input_loads(net):
             inst = iterm.getInst()
-            master = inst.getMaster().getName()
+            if inst.getPlacementStatus() != "FIRM":
+                continue
+            name = inst.getName()
             point = centre(inst.getBBox())
-            held = inst.getPlacementStatus() == "FIRM"
-            if not held:
+            edges.append((parent, name, source, point))
+            children.setdefault(parent, []).append(name)
+            if name in cells:
                 continue
-            is_gate = master.startswith("ICG")
-            kind = BRANCH if branch or master.startswith("BUFx6f") else TRUNK
-            wires.append((source, point, kind))
-            if inst.getName() in visited:
-                continue
-            visited.add(inst.getName())
-            output = output_net(inst)
-            if is_gate:
+            cells[name] = inst
+            if inst.getMaster().getName().startswith("ICG"):
                 gates.append(point)
-            if output is None:
-                continue
-            loads = input_loads(output)
-            if master.startswith("BUF") and loads and not any(
-                    load.getInst().getPlacementStatus() == "FIRM" for load in loads):
-                taps.append(point)
-            if not is_gate or not gates[1:]:
-                queue.append((output, point, kind == BRANCH))
+            output = output_net(inst)
+            if output is not None:
+                queue.append((output, point, name))
+
+    # The block gate is the clock gate with the most held cells below it. The rest of the
+    # held cells hang on the ingress gate's and the ungated registers' branches.
+    def below(name):
+        found = set()
+        stack = list(children.get(name, []))
+        while stack:
+            child = stack.pop()
+            if child not in found:
+                found.add(child)
+                stack.extend(children.get(child, []))
+        return found
+
+    icgs = [name for name, inst in cells.items() if inst.getMaster().getName().startswith("ICG")]
+    block_gate = max(icgs, key=lambda name: len(below(name)))
+    trunk = below(block_gate) | {block_gate}
+    wires = [(start, end, TRUNK if child in trunk else BRANCH) for parent, child, start, end in edges]
+    taps = []
+    for name, inst in cells.items():
+        output = output_net(inst)
+        if inst.getMaster().getName().startswith("BUF") and output is not None and not any(
+                load.getInst().getPlacementStatus() == "FIRM" for load in input_loads(output)):
+            taps.append(centre(inst.getBBox()))
 
     for start, end, colour in wires:
         if colour == BRANCH:
