@@ -85,77 +85,156 @@ the enables.
 Clock tree
 ----------
 
-The tree is built by the flow's tree builder from ``BUFx12_ASAP7_75t_L`` buffers, with clock wires
-estimated at M5's resistance rather than the platform's 51 ohm/um. It reaches the flops through
-three gate levels (block gate, engine gate, register-group gate), and the builder balances each
-gate's subtree against the registers beside it with chains of delay buffers.
+The upper levels of the tree are built by script (``flow/clock_tree.tcl``), and the flow's tree
+builder makes only the local trees under each tap and clock gate (``clock_tree_synthesis
+-clk_nets``). Seen from the ``clk`` pin on the left edge, the core clock goes through these parts:
 
-Right after the tree is built, every leaf buffer (one that drives registers or clock gates and no
-buffer or inverter) that stands more than 10 um from the centroid of its loads is moved onto it,
-and the legalisation that follows places it. The builder leaves a leaf buffer where its branch of
-the tree ends. In run 21 one leaf buffer stood 39 um from the centroid of its 12 registers, and
-they saw 62.5 ps of clock-pin slew at TT after routing against the limit of 60 ps, while the
-tree stage's estimate, with the wire on M5, read 42 ps; the router had taken much of that wire on
-lower, more resistive layers. With the buffer at its loads the long wire runs on its input, from a
-larger driver with fewer loads. On run 21's placement the step moves 45 of 602 leaf buffers.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-The SRAM clock pins are taken off the tree before it is built, because the builder would give the
-SRAMs a macro tree of their own that clocks them well ahead of their flops. Afterwards each SRAM is
-fed from the tree net that, with one buffer every 40 um to the pin (about 35 ps a stage at the slow
-corner), comes nearest the mean arrival at the registers. Every clock driver whose loads see more
-than 50 ps of slew at the slow corner then gets the next larger cell of its kind, because sign-off
-allows 60 ps at the clock pins at the typical corner.
+   * - Part
+     - Design
+   * - Mux, core buffer, block gate
+     - The clock mux, a ``BUFx24`` behind it and the block gate (``ICGx5``) stand on the rows beside
+       the pin. The port net, the mux output and the block gate output are ``dont_touch``, so no
+       repair step puts a repeater between the pin and the gate.
+   * - Root buffer
+     - A ``BUFx24`` beside the block gate drives the first trunk level.
+   * - Trunk
+     - Four levels of ``BUFx12`` from the root buffer to the taps. Each buffer stands on the line
+       from its driver to the centroid of the taps that it serves, a level's share of the way
+       along, so every tap is reached through the same number of buffers and the hops of a route
+       are equal. A buffer's group of taps spans at most 40 um at the last level, doubling at each
+       level above, and holds at most four taps for each level below it.
+   * - Taps
+     - A ``BUFx12`` at the centroid of each group of register-group gates, at most 32 gates within
+       40 um. The six engine gates stand at the tap level, each at the centroid of its own loads.
+   * - Local trees
+     - The tree builder's ``BUFx12`` trees under every tap, engine gate, register-group gate and
+       the ingress gate.
+   * - Registers on the block clock
+     - The 267 registers on the block clock would arrive a register-group gate and its local tree
+       (about 110 ps at SS) early. They are grouped like the gates, and each group is driven
+       through a short chain of ``BUFx4`` at its centroid. The groups are reached through a trunk of
+       their own, four levels deeper than the gates' trunk, so that the extra delay sits in the few
+       buffers near the root that every group shares. The 138 registers beside the register-group
+       gates under the engine gates get a chain from their engine gate.
+   * - Ingress gate and ungated registers
+     - Two branches of ``BUFx4`` from the core buffer, with their stages spread evenly over the
+       route. The ingress gate stays beside the ingress register at the notch edge.
 
-Once the tree is built the SDC is read again, so that the port budgets count from the mean
-arrival. In run 9 the mean arrival at the registers after global route is 807 ps at the slow corner
-and 501 ps at the fast corner. The long tree makes the 5% derate expensive. Two registers whose
-branches part near the root see up to 80 ps of pessimism, and in run 9 hold repair after the tree
-added 14,381 buffers (counted in run 16), mostly on scan paths between such registers. With the
-chains grouped by clock gate it adds about 3,600 (runs 16 and 19).
+Every trunk, branch and chain cell is placed on a legal site before the tree builder runs, clear
+of the macros by 3 um and out of the notch, and then held there (placement status ``FIRM``). The
+tree builder adds no delay buffers, no dummy loads and no non-default rules. The balancing is done afterwards, on the
+legalized tree, by measured arrival at SS. Each branch gets the number of stages that brings the
+mean arrival at its registers within half a stage of the mean at the registers behind the block
+gate, and each register chain is set the same way in three rounds. In run 25 the ungated branch
+has 13 stages of 32.2 ps and the ingress branch 6 stages of 39.8 ps. The branches and chains use
+``BUFx4``, whose delay scales from SS to FF like the rest of the tree. With ``BUFx2`` the ingress
+registers came out 34 ps early at FF while they were 18 ps early at SS.
 
-The tree stage repairs setup and hold at the slow and fast corners with estimated parasitics, and
-global route repairs setup. Hold repair at global route routes each new buffer at once, and in
-run 19 it slowed to one buffer every two minutes once a reroute had left overflow behind. Hold is
-therefore repaired mainly at the tree stage and, after detailed routing, by the threshold swaps or
-the ECO. Global route repairs hold only where at most 100 endpoints lie within 5 ps of a miss,
-with 5 ps to spare, and otherwise leaves them to the ECO with a warning
-(``flow/groute_repair.tcl``). Global route puts some clock wires on lower layers than the tree
-stage's M5 estimate: in run 22's trial a moved leaf buffer's longer input left one scan input at
--11.0 ps at FF after global route, against +5.3 ps at the tree stage, and the bounded repair
-mended it with 7 buffers (+5.4 ps).
+The SRAM clock pins are taken off the tree before it is built, because the tree builder would give
+the SRAMs a macro tree of their own that clocks them well ahead of their flops. Afterwards each
+SRAM is fed from the buffered net of the tree that, with one buffer every 40 um to the pin (about
+35 ps a stage at the slow corner), comes nearest the mean arrival at the registers.
+
+Stage and wire budget
+~~~~~~~~~~~~~~~~~~~~~
+
+The farthest sinks lie at the far end of the lower arm, about 270 um (Manhattan) from the pin.
+A trunk hop of 72 um on M5 to M7 keeps the slew at the next buffer within 50 ps at SS, so four
+trunk levels cover that distance. The route to a register behind a register-group gate then has
+these stages (run 25, estimated parasitics at SS):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 18 20
+
+   * - Part of the route
+     - Cells
+     - Delay (ps)
+     - Run 23 (ps)
+   * - Pin, mux and core buffer, to the block gate
+     - 2
+     - 69
+     - 227
+   * - Block gate, root buffer and four trunk levels, to a tap or engine gate
+     - 6
+     - 191
+     - 379, to the register-group gate
+   * - Tap and its local tree, to a register-group gate
+     - 2 or 3
+     - 106
+     -
+   * - Register-group gate and its local tree, to the register
+     - 3
+     - 115
+     - 116
+   * - In all
+     - 13 or 14
+     - 480
+     - 723
+
+About 350 ps of this are fixed stages: the mux, the core and root buffers, the two gates and the
+two local trees, which the tree builder makes two levels deep under a gate of 200 registers. Each
+trunk level adds about 33 ps. With the pin where it is, this topology cannot come much below 460
+ps at SS with estimated parasitics. A trunk of ``BUFx16f`` gave 462 ps in run 25 (version b), for
+0.18 mW more. Run 23 spent 92 ps on the port net alone, because the placer had left the mux 150
+um from the pin, and 140 ps on the tree builder's delay chains.
+
+Clock wires
+~~~~~~~~~~~
+
+Nets between clock cells are routed on M5 to M7 (``CLOCK_ROUTING_LAYERS`` in ``flow/route.mk``,
+applied with ``set_routing_layers -clock`` at the tree stage and kept in the database), and the
+tree stage estimates them with the same layers, M6's 12 ohm/um across and the mean of M5 and M7,
+16 ohm/um, up and down. Nets into the sinks are routed with the signals on M2 to M7, as the global
+router always does for them, and are estimated with the platform's signal wire. With M6 and M7
+alone, the 520 nets to which the tree builder gave a non-default rule (double spacing) could not
+be routed without overflow (run 25), so the tree builder applies no such rule. The tree builder leaves a leaf buffer where its
+branch ends, which can lie 30 to 40 um from its registers. In run 21 one such buffer, 39 um from
+the centroid of its 12 registers, gave them 62.5 ps of clock-pin slew at TT after routing against
+the limit of 60 ps. Every leaf buffer more than 10 um from the centroid of its loads is therefore
+moved onto it. Every clock driver whose loads see more than 50 ps at SS then gets the next larger
+cell of its kind.
+
+Port registers and hold
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the tree is built the SDC is read again, so that the port budgets count from the mean arrival.
+Port registers must lie within 50 ps of the mean, and release 1.1 aims at 40 ps after routing. From
+the tree stage to the routed result the worst port register moved by about 13 ps in runs 19 to 23
+(29.3 ps at the tree stage against 42.5 ps in sign-off in run 23), so the tree stage aims at
+40 - 13 - 2 = 25 ps, the last 2 ps for rounding (``TREE_PORT_AIM`` in ``flow/cts.mk``). A late
+subtree of port registers is moved to a net further up its own clock path, whose arrival is
+earlier by the shift that brings its port registers nearest the mean at SS and FF. The subtree
+starts at the cell that the nearest chain of single-load buffers drives, where port registers are
+at least half of its registers, and otherwise at the register itself. An early port register gets
+a short chain of ``BUFx4f`` buffers of its own ahead of its clock pin. The procedures find the
+chains and subtrees by connectivity (``flow/port_clock.tcl``), so the ECO uses them on any tree.
+
+The tree stage repairs setup with 10 ps to spare and then hold in one call with 10 ps to spare
+(``TREE_HOLD_MARGIN``), and writes its SDC ahead of that repair, because OpenSTA keeps the lower of
+two minimum delays on an input that counts from a reference pin. The stage reports the hold
+buffers that the call added, split into scan buffers (every register pin at the end of the
+buffer's chain is a scan input) and functional ones, and the worst hold slack into scan inputs,
+from input ports and on the other paths, at SS and FF. Global route reports the same classes
+after its own bounded repair. The margin is the drift of the worst hold slack of each class from
+the tree stage to the routed result. In run 25 it was 0.1 to 0.4 ps to global route (see the run
+record), and detailed routing and extraction took the worst hold slack at FF from +5.4 ps at
+global route to +3.4 ps in run 23. Two calls at 10 and 20 ps, with 20 ps more on the input ports,
+added 13,324 buffers in run 23, about 900 a picosecond of margin.
+
+Global route repairs setup, and hold only where at most 100 endpoints lie within 5 ps of a miss,
+with 5 ps to spare (``flow/groute_repair.tcl``). Hold repair at global route routes each new
+buffer at once, and in run 19 it slowed to one buffer every two minutes once a reroute had left
+overflow behind.
 
 Setup is repaired with 10 ps to spare wherever the flow repairs it before routing (at the
-floorplan, the tree stage and global route), and hold with 20 ps to spare at the tree stage
-(``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN`` in ``flow/config.mk``). The margins cover what
-detailed routing and extraction take away. In run 19's trial, repaired with no setup margin and
-10 ps of hold margin, the worst setup slack fell from 0.0 ps after global route to -18.3 ps after
-detailed routing, and the worst hold slack from +7.2 ps after the tree stage to -23.4 ps. The
-threshold swaps alone took that setup miss to +4.6 ps, but left hold misses on input ports and on
-scan inputs that the neighbouring flop drives with no cell between (run 19c).
-
-Hold is repaired in two calls. The first keeps 10 ps to spare, the second 20 ps, and in the second
-the input ports (data, ``out_ready``, ``rst_n`` and ``scan_in``) carry a further 20 ps beyond their
-budget, since routing moved the port registers' clock by up to 30 ps against the estimate. The SDC
-gives that port margin to this call only. With 20 or 25 ps in one call, repair left one scan
-input at -43 ps that the 10 ps call mends (run 20). On run 21 the two calls added 1,335 and 9,845
-buffers and left hold at +22.5 ps at SS and +13.3 ps at FF with estimated parasitics.
-
-The tree builder leaves the port registers up to 100 ps from the mean arrival (run 13), because the
-delay chains that balance the ungated flops and the ingress gate against the engine gates are sized
-from its own latency estimate. The tree stage therefore corrects them as soon as the SDC counts from
-the built tree and before its timing repair (``flow/port_clock.tcl``, called from ``flow/cts.tcl``).
-A late subtree of port registers is moved to a net further up its own delay chain, whose arrival is
-earlier by the shift that brings its port registers nearest the mean at the slow and fast corners,
-and the chain buffers that are left without a load are removed. An early port register gets a short
-chain of ``BUFx4f`` buffers of its own ahead of its clock pin. Only the outermost late subtrees move
-in one pass, and the next pass measures again. The stage aims at 30 ps with estimated parasitics,
-which leaves room for the typical corner and for routing. The first flops of the scan chains are
-port registers too, because ``scan_in`` has a budget in functional mode. On run 16's placement (run
-19's trial) the built tree left 11 port registers over 50 ps at SS, the worst 92 ps late. The stage
-moved four subtrees (the two groups of ungated flops about 90 ps earlier, the ingress branch 45 ps
-and one leaf of the block clock 33 ps earlier), delayed four engine registers, and left every port
-register within 29.0 ps of the mean at SS, 20.2 ps at TT and 18.2 ps at FF (run 19, estimated
-parasitics).
+floorplan, the tree stage and global route). In run 19's trial, repaired with no setup margin,
+the worst setup slack fell from 0.0 ps after global route to -18.3 ps after detailed routing, and
+the threshold swaps took that miss to +4.6 ps (run 19c).
 
 The ECO on the routed database (``flow/eco.tcl``) measures again with extracted parasitics. It moves
 the tree in the same way only where a port register lies beyond 48 ps at SS or FF, and repairs slew,

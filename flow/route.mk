@@ -12,4 +12,4 @@ export PRE_FINAL_REPORT_TCL = $(XDC_ROOT)/flow/final.tcl
 export POST_FINAL_REPORT_TCL = $(XDC_ROOT)/flow/final.tcl
 
 # Clock nets between clock cells, at the tree stage and in global route
-export CLOCK_ROUTING_LAYERS = M6-M7
+export CLOCK_ROUTING_LAYERS = M5-M7
