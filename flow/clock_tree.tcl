@@ -131,8 +131,8 @@ proc tree_split {items span count} {
 # {x y input}: its input pin is driven at the last level. Each buffer stands on the line from
 # its driver to the centroid of its ends, a level's share of the way along, so that every end
 # is reached through the same number of buffers and the hops of a route are equal.
-# A buffer with levels below it splits its ends until each group spans at most
-# tree_span_limit(levels) and holds at most four times its levels of ends.
+# A buffer's ends are split until each group spans at most the tap span times 2^(levels - 1)
+# and holds at most 4^levels ends.
 proc tree_grow {net x y ends levels master} {
   if {$levels == 0} {
     foreach end $ends {
@@ -166,6 +166,7 @@ proc tree_objects {} {
   set port_net [$port getNet]
   set mux [[lindex [tree_loads $port_net] 0] getInst]
   set core_net [[$mux findITerm Y] getNet]
+
   # Gates and registers on the core clock, through buffers only
   set gates {}
   set flops {}
@@ -184,6 +185,7 @@ proc tree_objects {} {
       }
     }
   }
+
   # The block gate clocks the SRAMs, the ingress gate does not
   set sram_nets [lsort -unique [dict values $::sram_clock_nets]]
   if {[llength $gates] != 2 || [llength $sram_nets] != 1} {
@@ -233,8 +235,9 @@ proc build_clock_tree {} {
   set ::tree_fanout 4
 
   # Clock mux and block gate beside the clock pin
-  # The placer left them about 150 um inside, and repair then put two repeaters between the
-  # pin and the mux. The port nets are kept as they are from here on.
+  # In run 23 both had ended about 150 um from the pin after the tree stage, and repair had put
+  # two repeaters between the pin and the mux. They are held here from now on, and the port
+  # nets are dont_touch.
   lassign [tree_centre $port] pin_x pin_y
   set core [$block getCoreArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

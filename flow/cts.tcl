@@ -37,8 +37,8 @@ if {![info exists ::sram_clock_nets]} {
   # Trunk by script, local trees by the tree builder
   source [file join [file dirname [info script]] clock_tree.tcl]
   set local_nets [build_clock_tree]
-  set ::env(CTS_ARGS) [list -sink_clustering_enable -delay_buffer_derate 0 -dont_use_dummy_load -apply_ndr none \
-    -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $local_nets " "]]
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -delay_buffer_derate 0 -dont_use_dummy_load \
+    -apply_ndr none -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $local_nets " "]]
 
 } else {
 
