@@ -106,7 +106,7 @@ builder makes only the local trees under each tap and clock gate (``clock_tree_s
        from its driver to the centroid of the taps that it serves, a level's share of the way
        along, so every tap is reached through the same number of buffers and the hops of a route
        are equal. A buffer's group of taps spans at most 40 um at the last level, doubling at each
-       level above, and holds at most four taps for each level below it.
+       level above, and holds four times as many taps as a group one level lower.
    * - Taps
      - A ``BUFx12`` at the centroid of each group of register-group gates, at most 32 gates within
        40 um. The six engine gates stand at the tap level, each at the centroid of its own loads.
@@ -126,8 +126,8 @@ builder makes only the local trees under each tap and clock gate (``clock_tree_s
 
 Every trunk, branch and chain cell is placed on a legal site before the tree builder runs, clear
 of the macros by 3 um and out of the notch, and then held there (placement status ``FIRM``). The
-tree builder adds no delay buffers, no dummy loads and no non-default rules. The balancing is done afterwards, on the
-legalized tree, by measured arrival at SS. Each branch gets the number of stages that brings the
+tree builder adds no delay buffers, no dummy loads and no non-default rules. The balancing is
+done afterwards, on the legalized tree, by measured arrival at SS. Each branch gets the number of stages that brings the
 mean arrival at its registers within half a stage of the mean at the registers behind the block
 gate, and each register chain is set the same way in three rounds. In run 25 the ungated branch
 has 13 stages of 32.2 ps and the ingress branch 6 stages of 39.8 ps. The branches and chains use
@@ -180,8 +180,8 @@ About 350 ps of this are fixed stages: the mux, the core and root buffers, the t
 two local trees, which the tree builder makes two levels deep under a gate of 200 registers. Each
 trunk level adds about 33 ps. With the pin where it is, this topology cannot come much below 460
 ps at SS with estimated parasitics. A trunk of ``BUFx16f`` gave 462 ps in run 25 (version b), for
-0.18 mW more. Run 23 spent 92 ps on the port net alone, because the placer had left the mux 150
-um from the pin, and 140 ps on the tree builder's delay chains.
+0.18 mW more. Run 23 spent 92 ps on the port net alone, because its mux had ended 150 um from the
+pin after the tree stage, and 140 ps on the tree builder's delay chains.
 
 Clock wires
 ~~~~~~~~~~~
@@ -220,11 +220,38 @@ two minimum delays on an input that counts from a reference pin. The stage repor
 buffers that the call added, split into scan buffers (every register pin at the end of the
 buffer's chain is a scan input) and functional ones, and the worst hold slack into scan inputs,
 from input ports and on the other paths, at SS and FF. Global route reports the same classes
-after its own bounded repair. The margin is the drift of the worst hold slack of each class from
-the tree stage to the routed result. In run 25 it was 0.1 to 0.4 ps to global route (see the run
-record), and detailed routing and extraction took the worst hold slack at FF from +5.4 ps at
-global route to +3.4 ps in run 23. Two calls at 10 and 20 ps, with 20 ps more on the input ports,
-added 13,324 buffers in run 23, about 900 a picosecond of margin.
+before and after its own bounded repair.
+
+The margin follows from the drift of each class. In run 25 the worst hold slack at FF went from the
+tree stage to global route as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Tree stage (ps)
+     - Global route (ps)
+     - Drift (ps)
+   * - Into scan inputs
+     - +9.4
+     - +3.4
+     - -6.0
+   * - From input ports
+     - +10.5
+     - +7.0
+     - -3.5
+   * - Functional
+     - +7.0
+     - -9.2
+     - -16.2
+
+From global route to sign-off's extraction the worst hold slack at FF rose by 3.2 ps in run 23
+(+5.4 to +8.6 ps). A margin of 10 ps therefore covers the scan and input classes with room to
+spare. The functional drift comes from a few endpoints (68 within 5 ps in run 25), which global
+route's bounded repair mends with 34 buffers, whereas raising the margin at the tree stage costs
+buffers everywhere. In run 23 the second call, from 10 to 20 ps with 20 ps more on the input
+ports, added 9,655 buffers. One call at 10 ps adds 4,044 (313 scan, 3,731 functional) in run 25.
 
 Global route repairs setup, and hold only where at most 100 endpoints lie within 5 ps of a miss,
 with 5 ps to spare (``flow/groute_repair.tcl``). Hold repair at global route routes each new
