@@ -12,9 +12,17 @@ foreach inst [$block getInsts] {
 if {![info exists ::sram_clock_nets]} {
 
   # Clock wires
-  # The platform estimates clock wires at 51 ohm/um, but the tree runs on M4 and above,
-  # where M5's 19 ohm/um is the better figure.
-  set_wire_rc -clock -layer M5
+  # Nets between clock cells are routed on a layer range of their own, and the tree is built
+  # and timed against the same layers. The platform's 51 ohm/um would hold for none of them.
+  lassign [split $::env(CLOCK_ROUTING_LAYERS) -] lowest highest
+  set tech [ord::get_db_tech]
+  set clock_layers {}
+  for {set level [[$tech findLayer $lowest] getRoutingLevel]} \
+    {$level <= [[$tech findLayer $highest] getRoutingLevel]} {incr level} {
+    lappend clock_layers [[$tech findRoutingLayer $level] getName]
+  }
+  set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
+  set_wire_rc -clock -layers $clock_layers
 
   # The tree builder puts the SRAMs on a macro tree of their own, which clocks them well
   # ahead of the flops around them. Their clock pins are taken off the tree here and hung
@@ -26,7 +34,15 @@ if {![info exists ::sram_clock_nets]} {
     $clock_pin disconnect
   }
 
+  # Trunk by script, local trees by the tree builder
+  source [file join [file dirname [info script]] clock_tree.tcl]
+  set local_nets [build_clock_tree]
+  set ::env(CTS_ARGS) [list -sink_clustering_enable -delay_buffer_derate 0 -dont_use_dummy_load \
+    -apply_ndr none -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $local_nets " "]]
+
 } else {
+
+  release_clock_tree
 
   # Leaf buffers at their loads
   # The tree builder leaves a leaf buffer where its branch of the tree ends, which can lie
@@ -35,7 +51,8 @@ if {![info exists ::sram_clock_nets]} {
   # limit of 60 ps, although the estimate here had stayed within the 50 ps of the passes
   # below. Every leaf buffer (one that drives no buffer or inverter) more than 10 um from
   # the centroid of its loads is moved onto it, so that the long wire runs on its input,
-  # from a larger driver with fewer loads. The legalisation below places it.
+  # from a larger driver with fewer loads. The legalisation below places it. The trunk's
+  # own cells stay where they were placed.
   set leaf_distance 10.0
   set leaves_moved 0
   foreach net [$block getNets] {
@@ -43,7 +60,8 @@ if {![info exists ::sram_clock_nets]} {
       continue
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] \
+      || [[$driver getInst] getPlacementStatus] eq "FIRM"} {
       continue
     }
     set buffer [$driver getInst]
@@ -79,6 +97,14 @@ if {![info exists ::sram_clock_nets]} {
     }
   }
   utl::info FLW 714 "$leaves_moved leaf clock buffers moved onto the centroid of their loads."
+
+  # Branches and chains set by measured arrival
+  # The branches of the ingress gate and the ungated registers and the chains ahead of the
+  # registers on the block clock are set here, ahead of the SRAM feeds, because a feed may
+  # hang on any buffered net of the register tree.
+  source [file join [file dirname [info script]] port_clock.tcl]
+  set_propagated_clock [all_clocks]
+  balance_clock_branches
 
   # SRAM clock pins
   # Each SRAM is fed from the net of the register tree whose arrival, plus a chain of
@@ -214,6 +240,7 @@ if {![info exists ::sram_clock_nets]} {
 
     set resized 0
     set worst_slew 0
+    set worst_driver ""
     foreach driver $drivers {
       lassign $driver inst net
       set slew 0
@@ -223,7 +250,10 @@ if {![info exists ::sram_clock_nets]} {
           set slew [expr {max($slew, [get_property $pin slew_max])}]
         }
       }
-      set worst_slew [expr {max($worst_slew, $slew)}]
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_driver "[$inst getName] ([[$inst getMaster] getName])"
+      }
       if {$slew <= $slew_limit} {
         continue
       }
@@ -239,7 +269,7 @@ if {![info exists ::sram_clock_nets]} {
         }
       }
     }
-    utl::info FLW 712 "Clock tree pass $pass: worst slew [format %.1f $worst_slew] ps, $resized drivers upsized."
+    utl::info FLW 712 "Clock tree pass $pass: worst slew [format %.1f $worst_slew] ps from $worst_driver, $resized drivers upsized."
     if {$resized == 0} {
       break
     }
@@ -282,13 +312,12 @@ if {![info exists ::sram_clock_nets]} {
   estimate_parasitics -placement
 
   # Port registers
-  # The builder balances the register groups against each other, which leaves a port
-  # register up to 100 ps from the mean arrival (run 13). Late subtrees are moved up their
-  # delay chains and early registers get delay buffers. We aim at 30 ps against the
-  # limit of 50, because routing and extraction move the offsets from these estimates.
-  source [file join [file dirname [info script]] port_clock.tcl]
+  # The trunk brings the registers of every route near the mean, but the local trees under the
+  # gates differ by a stage or two. Late subtrees of port registers are moved up their clock
+  # path and early registers get delay buffers. The aim is sign-off's target of 40 ps less the
+  # drift from here to the routed result (see the specification).
   set ::port_limit 50.0
-  set ::port_aim 30.0
+  set ::port_aim $::env(TREE_PORT_AIM)
   set ::clock_delay_prefix port_clkdelay_
   set port_registers [port_registers]
   report_port_offsets "Built tree" [port_offsets $port_registers]
@@ -299,16 +328,17 @@ if {![info exists ::sram_clock_nets]} {
   source [file join [file dirname [info script]] stage_report.tcl]
 
   repair_timing_helper -setup
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/xdc_cts.sdc
 
   # Hold in one call with the kit's delay cells
   # The platform bars every cell with "xp" in its name, the hold delay cells HB1xp67 to
   # HB4xp67 among them. At FF, HB4xp67 delays about three times as long as BUFx2 for 1.4
-  # times the area. The 10 ps margin covers most of the drift to the routed result, and
-  # the ECO repairs what is left.
+  # times the area. The margin covers most of the drift to the routed result, and the ECO
+  # repairs what is left.
   set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
+  set before [instance_names]
+  repair_timing -hold -hold_margin $::env(TREE_HOLD_MARGIN) -setup_margin 0 -verbose
+  report_hold_buffers cts $before
   set_dont_use $hold_cells
   detailed_placement
   source [file join [file dirname [info script]] connect.tcl]
@@ -317,4 +347,5 @@ if {![info exists ::sram_clock_nets]} {
 
   set stage cts
   source [file join [file dirname [info script]] stage_report.tcl]
+  report_hold_classes cts
 }

@@ -15,3 +15,6 @@ export PRE_DETAIL_ROUTE_TCL = $(XDC_ROOT)/flow/notch_edge.tcl
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
 export POST_FINAL_REPORT_TCL = $(XDC_ROOT)/flow/final.tcl
+
+# Clock nets between clock cells, at the tree stage and in global route
+export CLOCK_ROUTING_LAYERS = M5-M7
