@@ -307,6 +307,18 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - the flow's -1.8 ps at FF came from a -20 ps minimum input delay that OpenSTA kept in the
        SDC of every stage after the tree; flow and sign-off now within 2.9 ps at every corner
        (r23b-correlation.rst)
+   * - 25
+     - 358eed5
+     - tree stage and global route on run 23's placement, designed tree, four versions (a to d)
+     - +9.6 (tree stage), +10.4 (global route), version d
+     - 0.0
+     - +5.8 (SS), +5.0 (FF) at global route, version d
+     - 0 (d); b and c did not end
+     - n/a
+     - 14,205 (global route, d)
+     - mean insertion 481.4 / 499.9 ps at SS (tree stage / global route, estimated) against
+       706.1 / 730.2 for run 23; skew 174.1 / 186.2 ps; port registers within 24.8 ps; 4,044 +
+       34 hold buffers (BUFx2, one 10 ps call); clock-pin slew 52.5 ps at SS (r25-designed-tree.rst)
    * - 26
      - f80fa47
      - threshold swaps and final report again on run 23's routed database, with the tree
