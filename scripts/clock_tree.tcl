@@ -115,8 +115,9 @@ if { $spef ne "" } {
   }
   set parasitics "extracted"
 } else {
+  # Clock wires as the tree stage estimates them, on the clock layers of flow/route.mk
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layers {M5 M6 M7}
   estimate_parasitics -placement
   set parasitics "estimated"
 }
