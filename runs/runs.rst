@@ -344,3 +344,15 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - 14,173 (tree stage)
      - 1,658 ``HB4xp67`` hold buffers, 334 on scan paths, against 13,317 ``BUFx2``; hold drift
        of run 23 by endpoint class (r27-hold-cells.rst)
+   * - 28
+     - dcc4ee0
+     - tree stage and global route on run 23's placement: designed tree and one 10 ps hold call
+       with the kit's delay cells
+     - -7.8 (tree stage), +10.9 (global route)
+     - 0.0
+     - +5.4 (SS), +5.3 (FF) at global route
+     - 0
+     - n/a
+     - 14,094 (global route)
+     - mean insertion 481.4 ps at SS (tree stage, estimated); 1,826 + 16 hold buffers, 268 on scan
+       paths (r28-combined-tree-stage.rst)
