@@ -324,12 +324,19 @@ Clock
 and no data passes between them. The clock mux (``xdc_clock_mux``) passes ``scan_clk`` when
 ``test_mode`` is 1 and ``clk`` otherwise. It is a plain AND-OR cell, not a glitch-free switch.
 ``test_mode`` must therefore change only while both clocks are stopped, and a reset must follow the
-return to functional mode before traffic starts. The mux is placed by the placer, and in the
-placement of runs 9 to 14 it stands about 150 um from the clock pin.
+return to functional mode before traffic starts. The mux stands beside the clock pin, with a
+buffer and the block gate next to it.
 
 Behind the mux the block has its tree, with clock gates at block, engine and register-group
-level. The chip sees only the ``clk`` pin. Run 23's final tree, measured with sign-off's extracted
-parasitics at the register and SRAM clock pins (``scripts/clock_tree.sh``), gives these figures:
+level. The chip sees only the ``clk`` pin. From release 1.1 the upper levels are built by script:
+a trunk of four buffer levels from the block gate to 61 taps, with the six engine gates at the tap
+level, two buffer branches for the ingress gate and the ungated registers, and the flow's tree
+builder under each tap and gate (see the specification, section Clock tree). On run 23's placement
+this tree gives a mean insertion delay of 481.4 ps at SS with estimated parasitics, against 706.1
+ps for run 23's tree with the same estimate (runs 25 and 28). The figures below are release 1.0's
+and are replaced by those of the release 1.1 run once it has passed sign-off. Run 23's final tree,
+measured with sign-off's extracted parasitics at the register and SRAM clock pins
+(``scripts/clock_tree.sh``), gives these figures:
 
 .. list-table::
    :header-rows: 1
