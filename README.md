@@ -62,7 +62,8 @@ Release 1.1 recovers clock and hold margin and area without giving up any target
 The RTL stays frozen, and `tb/` and `tests/cases/` equal the locked copies. Its targets are checked
 by `make signoff` (the project's own checks below, and a goal on `cell_area_um2` in
 `signoff/xdc.toml`), and each miss stands in `signoff/pending` with its figure. No release 1.1 build
-has run yet, so the figures are release 1.0's.
+has been routed yet, so the measured figures are release 1.0's, and the trials below stop at
+global route.
 
 | Figure | Release 1.0 (run 23) | Release 1.1 target | Check |
 |---|---|---|---|
@@ -83,6 +84,20 @@ Done so far:
   and the later stages read that file. On run 23's database the flow's slack then equals
   sign-off's at SS and FF for hold (+30.7 and +8.6 ps) and SS setup (+7.7 ps), and lies 2.9 ps
   from it for FF setup (another reference register), 0.4 ps for TT setup and 0 ps for TT hold.
+- The tree is designed by level (run 25): the clock mux, a buffer and the block gate beside the
+  `clk` pin, a scripted trunk of four levels to 61 taps with the engine gates at the tap level,
+  buffer branches for the ingress gate and the ungated registers, and the tree builder only under
+  each tap and gate. Clock nets run on M5 to M7 and are estimated there. On run 23's placement the
+  mean insertion delay at SS is 481.4 ps at the tree stage (estimated), against 706.1 ps for run
+  23's tree with the same estimate; skew is 174.1 ps against 129.4 ps.
+- Hold is repaired once at the tree stage, with 10 ps to spare and the kit's hold delay cells
+  (`HB1xp67` to `HB4xp67`), which the platform bars with every `xp` cell. With the designed tree
+  this gives 1,826 hold buffers at the tree stage and 16 more at global route, 268 of them on scan
+  paths, and 14,093.7 um2 of standard cells at global route, with setup +10.9 ps and hold +5.3 ps
+  at FF and no overflow (run 28). The 10 ps margin is derived from run 23's drift of each class of
+  endpoint from the tree stage to the routed result (specification, Timing, Hold margin).
+- The hand-off SDC is written for each mode and corner, each counting from that corner's own
+  reference register, as sign-off's timing does.
 - The final report no longer runs the platform's IR analysis, which assumes a 140 um bump pattern
   (9.66% on VDD in run 23). IR is judged by sign-off's ir check and the own full-load map.
 - The threshold swaps read -6,754 ps of setup after their swaps in run 23. That was OpenSTA's
