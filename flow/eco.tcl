@@ -2,10 +2,10 @@
 #
 # The clock tree stage brings the port registers to the mean arrival and repairs hold, and the
 # global route stage repairs setup, both with estimated parasitics. Here the routed database is
-# timed with extracted parasitics, and whatever has moved out of reach of the threshold swaps
-# that follow is mended: late or early port registers, and larger setup and hold misses.
-# Only new and resized cells are legalized, and the changes are applied to the routed
-# database in a session of its own. An empty change list leaves the routed database as it is.
+# timed with extracted parasitics, and every setup and hold miss is repaired, together with
+# port registers that routing took too far from the mean. Only new and resized cells are
+# legalized, and the changes are applied to the routed database in a session of its own. An
+# empty change list leaves the routed database as it is.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -49,31 +49,30 @@ source [file join [file dirname [info script]] port_clock.tcl]
 
 # Port registers against the mean arrival
 # The limit is 5% of the period at every corner, and sign-off judges it. The tree stage aims
-# at 30 ps, and routing took the worst register to 42.6 ps in run 19 and 45.4 ps in run 21.
-# Only a register beyond 48 ps here makes this ECO move the tree, since the move costs a
-# second detailed route of about three hours. It then aims at 35 ps. In run 21 the move
-# for 45.4 ps took setup from -4.1 to -38.6 ps and hold from +1.8 to -7.6 ps.
+# at 30 ps, and routing took the worst register to 42.6 ps in run 19, 45.4 ps in run 21 and
+# 42.5 ps in run 23. A register beyond 40 ps here makes this ECO move the tree, with the tree
+# stage's aim of 30 ps. In run 21 such a move took setup from -4.1 to -38.6 ps and hold from
+# +1.8 to -7.6 ps, which the repair below mends.
 set ::port_limit 50.0
-set ::port_aim 35.0
+set ::port_aim 30.0
 set ::clock_delay_prefix eco_clkdelay_
 set registers [port_registers]
 set offsets [port_offsets $registers]
 report_port_offsets "Before the ECO" $offsets
-if {[worst_port_offset $offsets] > 48.0} {
+if {[worst_port_offset $offsets] > 40.0} {
   balance_port_registers $registers
 }
 
 # Slew, setup and hold
-# The threshold swaps after this stage mend setup misses of a few picoseconds, hold misses of
-# up to about 10 ps and slew over Liberty's limit without touching the routing. Repair runs
-# here only for larger misses.
+# This extraction gives exactly sign-off's parasitics (run 24), so every miss is repaired with
+# small margins: 2 ps of setup and 3 ps of hold. The threshold swaps that follow keep them.
 set setup_wns [expr {[sta::worst_slack_scene slow max] * 1e12}]
 set hold_wns [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) * 1e12}]
 utl::info FLW 757 "ECO: setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps before repair."
-if {$setup_wns < -15.0 || $hold_wns < -10.0} {
+if {$setup_wns < 0.0 || $hold_wns < 0.0} {
   repair_design -slew_margin 5 -cap_margin 5
-  repair_timing -setup -setup_margin 5 -skip_last_gasp
-  repair_timing -hold -hold_margin 8 -setup_margin 0
+  repair_timing -setup -setup_margin 2 -skip_last_gasp
+  repair_timing -hold -hold_margin 3 -setup_margin 0
 }
 
 # Legalize only the new and resized cells
