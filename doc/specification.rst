@@ -157,18 +157,25 @@ and one leaf of the block clock 33 ps earlier), delayed four engine registers, a
 register within 29.0 ps of the mean at SS, 20.2 ps at TT and 18.2 ps at FF (run 19, estimated
 parasitics).
 
-The ECO on the routed database (``flow/eco.tcl``) measures again with extracted parasitics. It moves
-the tree in the same way only where a port register lies beyond 48 ps at SS or FF, and repairs slew,
-setup and hold only where setup misses by more than 15 ps or hold by more than 10 ps. That repair
-works with 5 ps of setup and 8 ps of hold to spare. Smaller misses are left to the threshold swaps
-that follow (see Timing), which keep the routing. The ECO runs in two sessions. The first extracts
-the routed database, makes the changes and writes them as a change list. The second plays the list
-on the router's database, in which nothing has been extracted, because extraction rewrites the
-routed wires and the router would then start every net again. A detailed route that kept the
-untouched wires stopped on a pin without an access point twice (run 15), so every signal wire is
-taken out and routed again from the guides, which takes as long as the first detailed route (2 h 40
-min in run 15). An empty change list leaves the routed database as it is, and the flow goes on to
-the swaps.
+The ECO on the routed database (``flow/eco.tcl``) measures again with extracted parasitics, which
+equal sign-off's (run 24). It moves the tree in the same way where a port register lies beyond 40 ps
+at SS or FF, with the tree stage's aim of 30 ps, and repairs slew, setup and hold wherever setup or
+hold misses, with 2 ps of setup and 3 ps of hold to spare. The threshold swaps that follow (see
+Timing) keep the routing. The ECO runs in two sessions. The first extracts the routed database,
+makes the changes and writes them as a change list. The second plays the list on the router's
+database, in which nothing has been extracted, because extraction rewrites the routed wires and the
+router would then start every net again. Only the nets that the list touches lose their wires. The
+router walks every tile of the block in its first iterations however few nets are open, so the open
+nets are routed in groups, each in a copy of the database cut down to windows 4 um around their
+guides, and their wires are then put into the database (``flow/eco_route.tcl``,
+``flow/eco_merge.tcl``). The router's own check over each group's box must find no new marker on a
+new wire. A pin that the router finds without an access point (DRT-1231) adds its net to the open
+ones, and the route starts again. The router needs about 1 MB for each kept net in a group, so a
+group that reaches more than 8,000 kept nets falls back to taking out every signal wire and routing
+again from the guides (2 h 40 min in run 15). In run 24 five groups of 2 to 4 open nets routed in 1
+to 9 minutes each below 8 GB, and the sixth, with 134 open nets and 18,255 kept nets, needed more
+than 20 GB. An empty change list leaves the routed database as it is, and the flow goes on to the
+swaps.
 
 Modes
 -----
