@@ -124,6 +124,18 @@ foreach net [lsort -unique $reroute] {
 if {$unguided > 0} {
   utl::error FLW 773 "$unguided nets of the ECO have no routing guide."
 }
+
+# Full detailed route
+# Where a group of open nets is too large for the ECO's own route (full_route.txt), every
+# signal wire is taken out and the flow's detailed route works from the guides.
+if {[file exists $::env(ECO_DIR)/full_route.txt]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wires
+    }
+  }
+}
 utl::info FLW 772 "ECO: [llength [lsort -unique $reroute]] nets to route, wires of $wires nets taken out."
 
 write_db $::env(ECO_OUTPUT)

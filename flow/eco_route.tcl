@@ -8,7 +8,7 @@
 # the nets hidden). This session therefore keeps only what lies in one group of windows
 # around the open nets (ECO_GROUP, counted from 1), limits the gcell grid and so the router's
 # tiles to the group's box, and writes the wires of the group's open nets, and of the kept
-# nets that the router moved, to a file that flow/eco_merge.tcl puts into the database of the
+# nets that it had to open, to a file that flow/eco_merge.tcl puts into the database of the
 # change list. No database is written here.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -138,7 +138,44 @@ set channel [open $::env(ECO_DIR)/groups.txt w]
 puts $channel $groups
 close $channel
 
+# Groups beyond the router's memory
+# Each kept net with a wire costs the router about 1 MB as it reads the copy, and the 18,255
+# kept nets of one group took it past 20 GB (run 24). The first session therefore counts the
+# kept nets of every group and, where one has more than 8,000, asks for the full detailed
+# route instead (full_route.txt) and routes nothing.
 set group $::env(ECO_GROUP)
+if {$group == 1} {
+  array set reach {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set touched {}
+    foreach box [concat [pin_boxes $net] [wire_box [$net getWire]]] {
+      lassign $box left bottom right top
+      for {set i [expr {$left / $step}]} {$i <= $right / $step} {incr i} {
+        for {set j [expr {$bottom / $step}]} {$j <= $top / $step} {incr j} {
+          if {[info exists window($i,$j)]} {
+            lappend touched $window($i,$j)
+          }
+        }
+      }
+    }
+    foreach reached [lsort -unique $touched] {
+      incr reach($reached)
+    }
+  }
+  foreach reached [lsort -integer [array names reach]] {
+    if {$reach($reached) > 8000} {
+      set channel [open $::env(ECO_DIR)/full_route.txt w]
+      puts $channel "group $reached reaches $reach($reached) kept nets"
+      close $channel
+      utl::warn FLW 788 "ECO route: group $reached reaches $reach($reached) kept nets, more than\
+ 8000; the full detailed route takes over."
+      exit
+    }
+  }
+}
 set open_nets {}
 foreach net $all_open {
   if {[in_window {*}[lindex [pin_boxes $net] 0]]} {
@@ -146,34 +183,6 @@ foreach net $all_open {
   } else {
     odb::dbNet_destroy $net
   }
-}
-
-# Cells of the same grid that the group's open nets' guides cover, 1 um larger
-array set near {}
-foreach net $open_nets {
-  foreach box [guide_boxes $net] {
-    lassign $box left bottom right top
-    for {set i [expr {($left - $dbu) / $step}]} {$i <= ($right + $dbu) / $step} {incr i} {
-      for {set j [expr {($bottom - $dbu) / $step}]} {$j <= ($top + $dbu) / $step} {incr j} {
-        set near($i,$j) 1
-      }
-    }
-  }
-}
-
-proc near_open {boxes} {
-  global step near
-  foreach box $boxes {
-    lassign $box left bottom right top
-    for {set i [expr {$left / $step}]} {$i <= $right / $step} {incr i} {
-      for {set j [expr {$bottom / $step}]} {$j <= $top / $step} {incr j} {
-        if {[info exists near($i,$j)]} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
 }
 
 # Group's box, on the global route's gcells
@@ -204,26 +213,13 @@ set x1 [expr {$x0 + $columns * $pitch}]
 set y1 [expr {$y0 + $rows * $pitch}]
 
 # Signal nets
-# A net that reaches the group's windows is kept whole. Kept nets that lie wholly inside the
-# group's box and come within 1 um of an open net's guides keep their guides, so that the
-# router can move them off a new wire, and their wires are compared after the route. Other
-# kept nets lose their guides here, so that the router treats their wires as fixed. Each net
-# with guides costs the router about 1 MB, and 17,432 of them took it past 20 GB before its
-# pin access (run 24).
-proc inside_box {boxes} {
-  global x0 y0 x1 y1
-  foreach box $boxes {
-    lassign $box left bottom right top
-    if {$left < $x0 || $bottom < $y0 || $right > $x1 || $top > $y1} {
-      return 0
-    }
-  }
-  return 1
-}
-
-set kept 0
-set movable {}
+# A net that reaches the group's windows is kept whole, and every kept net loses its guides
+# here, so that the router treats its wire as fixed. A kept net that a new marker names is
+# opened below with its guides restored. Each net with guides costs the router about 1 MB,
+# and 17,432 of them took it past 20 GB before its pin access (run 24).
+set kept {}
 set removed 0
+array set guides_of {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [lsearch -exact $open_nets $net] >= 0} {
     continue
@@ -242,14 +238,16 @@ foreach net [$block getNets] {
   if {!$inside} {
     odb::dbNet_destroy $net
     incr removed
-  } elseif {[llength [$net getGuides]] && [inside_box $boxes]
-      && [near_open [concat [pin_boxes $net] [guide_boxes $net]]]} {
-    lappend movable [list $net [wire_ops $net]]
-    incr kept
-  } else {
-    $net clearGuides
-    incr kept
+    continue
   }
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  set guides_of([$net getName]) $guides
+  $net clearGuides
+  lappend kept $net
 }
 
 # Cells outside the group's windows with no kept net
@@ -305,24 +303,22 @@ close $channel
 
 utl::info FLW 781 "ECO route: group $group of $groups, [llength $open_nets] open nets in windows of\
  [expr {$area * 4}] um2, box ([expr {$x0 / $dbu}], [expr {$y0 / $dbu}]) to ([expr {$x1 / $dbu}],\
- [expr {$y1 / $dbu}]) um; $kept nets kept ([llength $movable] movable), $removed nets,\
+ [expr {$y1 / $dbu}]) um; [llength $kept] nets kept, $removed nets,\
  $cells_removed cells and $grid_removed grid shapes left out."
 
 # Detailed route
 # The router's tiles read spacing markers between kept wires of clock nets and the supply
 # rails that its own check of the same database does not report (run 24), and they may not
-# move the kept wires that reach beyond the box, so the route need not end at zero. It stops
-# after five iterations, of which the first three walk the whole grid. The router's own
-# check over the box then judges the result: a marker that was not there before the route
-# and names an open or movable net takes that net's wire out, and the route runs again, at
+# move kept wires, so the route need not end at zero. It stops after five iterations, of
+# which the first three walk the whole grid. The router's own check over the box then judges
+# the result. A marker that was not there before the route and names an open or kept net
+# takes that net's wire out, a kept net gets its guides back, and the route runs again, at
 # most twice more.
 array set routed_names {}
-foreach net $open_nets {
+foreach net [concat $open_nets $kept] {
   set routed_names([$net getName]) 1
 }
-foreach entry $movable {
-  set routed_names([[lindex $entry 0] getName]) 1
-}
+set opened {}
 set before [box_markers [list $x0 $y0 $x1 $y1] $::env(REPORTS_DIR)/5_route_drc_kept_$group.rpt]
 for {set round 1} {1} {incr round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_$group.rpt \
@@ -330,7 +326,7 @@ for {set round 1} {1} {incr round} {
   set after [box_markers [list $x0 $y0 $x1 $y1] $::env(REPORTS_DIR)/5_route_drc_check_$group.rpt]
   set marked [marked_nets $after $before routed_names]
   utl::info FLW 786 "ECO route: group $group, round $round: [llength $before] markers in the box\
- before, [llength $after] after, [llength $marked] open or movable nets on new ones."
+ before, [llength $after] after, [llength $marked] nets on new ones."
   if {![llength $marked]} {
     break
   }
@@ -338,14 +334,23 @@ for {set round 1} {1} {incr round} {
     utl::error FLW 787 "ECO route: new markers on [join $marked {, }] after three rounds."
   }
   foreach name $marked {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[info exists guides_of($name)] && [lsearch -exact $opened $net] < 0} {
+      foreach guide $guides_of($name) {
+        lassign $guide layer via_layer box congested jumper to_term
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $to_term
+      }
+      lappend opened $net
     }
   }
 }
 
-# Wires of the open nets and of the kept nets that the router moved
+# Wires of the open nets and of the kept nets that were opened
 set channel [open $::env(ECO_DIR)/routes_$group.tcl w]
 puts $channel "# Wires of the ECO's open nets, written by flow/eco_route.tcl"
 set unrouted 0
@@ -356,17 +361,16 @@ foreach net $open_nets {
   }
   puts $channel [list eco_wire [$net getName] [wire_ops $net]]
 }
-set moved 0
-foreach entry $movable {
-  lassign $entry net ops
-  set now [wire_ops $net]
-  if {$now ne $ops} {
-    puts $channel [list eco_rewire [$net getName] $now]
-    incr moved
+foreach net $opened {
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+    continue
   }
+  puts $channel [list eco_rewire [$net getName] [wire_ops $net]]
 }
 close $channel
 if {$unrouted > 0} {
-  utl::error FLW 782 "ECO route: $unrouted open nets without a wire."
+  utl::error FLW 782 "ECO route: $unrouted open or opened nets without a wire."
 }
-utl::info FLW 784 "ECO route: wires of [llength $open_nets] open and $moved moved nets of group $group written."
+utl::info FLW 784 "ECO route: wires of [llength $open_nets] open and [llength $opened] opened kept nets of\
+ group $group written."

@@ -154,16 +154,22 @@ ECO_LOGS = $(FLOW_DIR)/logs/asap7/xdc/eco
 ECO_ACCESS = $(FLOW_DIR)/eco/access_pins.txt
 ECO_ROUTE_RUN = $(ORFS_ECO) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
   ECO_OUTPUT=$(abspath $(ECO_RESULTS))/5_1_grt.odb ECO_DIR=$(abspath $(FLOW_DIR))/eco
+# A group too large for the route in groups (full_route.txt) falls back to the full
+# detailed route (run 15).
+ECO_APPLY_RUN = $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl \
+  RUN_LOG_NAME_STEM=5_1_eco_apply ECO_INPUT=$(abspath $(FLOW_DIR))/route.odb \
+  ECO_DIR=$(abspath $(FLOW_DIR))/eco ECO_OUTPUT=$(abspath $(ECO_RESULTS))/5_1_grt.odb
 define eco_reroute
 for attempt in 1 2 3; do \
-  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_1_eco_apply \
-    ECO_INPUT=$(abspath $(FLOW_DIR))/route.odb ECO_DIR=$(abspath $(FLOW_DIR))/eco \
-    ECO_OUTPUT=$(abspath $(ECO_RESULTS))/5_1_grt.odb || exit 1; \
+  $(ECO_APPLY_RUN) || exit 1; \
   rm -f $(FLOW_DIR)/eco/groups.txt $(FLOW_DIR)/eco/routes_*.tcl $(FLOW_DIR)/eco/box_*.txt \
     $(ECO_LOGS)/5_2_route_*.log; \
   routed=1; group=1; \
   while true; do \
     $(ECO_ROUTE_RUN) RUN_LOG_NAME_STEM=5_2_route_$$group ECO_GROUP=$$group || { routed=0; break; }; \
+    if [ -f $(FLOW_DIR)/eco/full_route.txt ]; then \
+      $(ECO_APPLY_RUN) && $(ORFS_ECO) do-5_2_route && exit 0 || exit 1; \
+    fi; \
     [ $$group -ge $$(cat $(FLOW_DIR)/eco/groups.txt) ] && break; \
     group=$$((group + 1)); \
   done; \
@@ -188,7 +194,7 @@ $(FLOW_KEYS)/eco_route.key: FORCE | $(FLOW_KEYS)/tools.key $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/route.odb $(FLOW_KEYS)/eco_route.key
 	mkdir -p $(ECO_RESULTS)
 	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	rm -f $(FLOW_DIR)/eco/changes.tcl $(ECO_ACCESS)
+	rm -f $(FLOW_DIR)/eco/changes.tcl $(ECO_ACCESS) $(FLOW_DIR)/eco/full_route.txt
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_1_eco \
 	  ECO_INPUT=$(abspath $<) ECO_DIR=$(abspath $(FLOW_DIR))/eco
 	test -s $(FLOW_DIR)/eco/changes.tcl
