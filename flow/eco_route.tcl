@@ -214,9 +214,8 @@ set y1 [expr {$y0 + $rows * $pitch}]
 
 # Signal nets
 # A net that reaches the group's windows is kept whole, and every kept net loses its guides
-# here, so that the router treats its wire as fixed. A kept net that a new marker names is
-# opened below with its guides restored. Each net with guides costs the router about 1 MB,
-# and 17,432 of them took it past 20 GB before its pin access (run 24).
+# here, so that the router treats its wire as fixed and reads no guide of it. A kept net that
+# a new marker names is opened below with its guides restored.
 set kept {}
 set removed 0
 array set guides_of {}
