@@ -173,7 +173,7 @@ new wire. A pin that the router finds without an access point (DRT-1231) adds it
 ones, and the route starts again. The router needs about 1 MB for each kept net in a group, so a
 group that reaches more than 8,000 kept nets falls back to taking out every signal wire and routing
 again from the guides (2 h 40 min in run 15). In run 24 five groups of 2 to 4 open nets routed in 1
-to 9 minutes each below 8 GB, and the sixth, with 134 open nets and 18,255 kept nets, needed more
+to 23 minutes each below 8.2 GB, and the sixth, with 134 open nets and 18,255 kept nets, needed more
 than 20 GB. An empty change list leaves the routed database as it is, and the flow goes on to the
 swaps.
 

@@ -80,12 +80,14 @@ a grid of 2 um, make windows, and windows that touch make a group. For each grou
 (``flow/eco_route.tcl``) cuts a copy of the database down to the nets that reach the group's
 windows, the cells that touch the windows or carry such a net, and the supply shapes in the
 windows. It limits the gcell grid, and with it the die, to the group's box, so the router's tiles
-cover only that box. Kept nets that lie wholly inside the box keep their guides, so that the
-router may move them off a new wire. The router's own check over the box (``check_drc``) before
-and after the route judges the result. The wires of the open nets and of the kept nets that moved
-are written out as the wire decoder reads them, and ``flow/eco_merge.tcl`` encodes them into the
-database of the change list, reads each back to compare, and checks every box again. A DRT-1231
-adds its net to the open ones and starts the route again.
+cover only that box. Kept nets lose their guides in the copy, so the router leaves their wires
+alone. The router's own check over the box (``check_drc``) before and after the route judges the
+result: a new marker opens the nets that it names, a kept one with its guides back, and the route
+runs again, up to three rounds. The wires of the open and opened nets are written out as the
+wire decoder reads them, and ``flow/eco_merge.tcl`` encodes them into the database of the change
+list, reads each back to compare, and checks every box again. A DRT-1231 adds its net to the open
+ones and starts the route again. A group that reaches more than 8,000 kept nets sends the flow
+back to the full detailed route.
 
 The ECO's triggers were changed at the same time: it repairs every setup and hold miss with 2 ps
 and 3 ps to spare, and moves the tree for a port register past 40 ps with an aim of 30 ps.
@@ -157,9 +159,10 @@ two early registers a delay buffer each, and repaired what the move cost:
      - +3.1
      - 28.8 / 16.1
 
-The 148 open nets made six groups with windows of 4 um. Groups 1 to 5 were routed through
-``make final`` up to group 2 and by the same commands after it, because a script had been edited
-while group 2 ran; this was the variant with movable kept wires. Each ran on 4 threads:
+The 148 open nets made six groups with windows of 4 um. ``make final THREADS=8`` ran the
+committed flow (8139ba2, without the count of kept nets, which came after): analysis 6 min 33 s,
+then each group on 4 threads. Group 6 was stopped as it began, since it had passed 20 GB in both
+earlier tries:
 
 .. list-table::
    :header-rows: 1
@@ -168,89 +171,97 @@ while group 2 ran; this was the variant with movable kept wires. Each ran on 4 t
      - Open nets
      - Windows (um2)
      - Box (um)
-     - Kept nets (movable)
+     - Kept nets
      - Markers per iteration
-     - Markers in the box before / after
-     - Moved nets
+     - Check before / after
+     - Opened kept nets
      - Time
      - Peak (GB)
    * - 1
      - 4
      - 144
      - 8 by 13
-     - 478 (330)
+     - 478
      - 0
      - 13 / 13
      - 0
-     - 1 min 2 s
-     - 2.6
+     - 1 min 0 s
+     - 2.7
    * - 2
      - 2
      - 996
      - 59 by 33
-     - 4,720 (3,567)
-     - 91, 55, 55, 14, 12
+     - 4,720
+     - 96, 55, 56, 55, 55
      - 40 / 40
-     - 37
-     - 9 min 24 s
+     - 0
+     - 8 min 43 s
      - 7.7
    * - 3
      - 2
      - 780
      - 39 by 31
-     - 3,385 (2,576)
-     - 50, 24, 24, 14, 14
+     - 3,385
+     - 42, 24, 24, 24, 24
      - 29 / 29
-     - 4
-     - 6 min 4 s
-     - 5.5
+     - 0
+     - 10 min 25 s
+     - 7.6
    * - 4
      - 3
      - 1,084
      - 82 by 33
-     - 3,191 (2,288)
-     - 93, 39, 39, 10, 10
-     - 34 / 34
-     - 25
-     - 5 min 51 s
-     - 5.1
+     - 3,191
+     - 84, 39, 39, 39, 39; then 119, 77, 77, 77, 77
+     - 34 / 36, then 34 / 34
+     - 1
+     - 22 min 55 s
+     - 8.1
    * - 5
      - 3
      - 192
      - 15 by 15
-     - 1,172 (589)
-     - 59, 59, 61, 23, 23
+     - 1,172
+     - 59, 59, 61, 60, 58
      - 0 / 0
-     - 21
-     - 5 min 10 s
-     - 3.4
+     - 0
+     - 3 min 45 s
+     - 3.5
    * - 6
      - 134
      - 5,872
      - 127 by 93
      - 18,255
-     - none
-     - none
-     - none
-     - stopped at 2 min 16 s
+     - not run
+     - not run
+     - not run
+     - not run
      - over 20
 
-The markers that stay at the end of each group are the clock-wire markers described above; the
-router's check over the box finds the same markers before and after the route in every group, and
-none on a new or moved wire. A merge of group 4 alone into the change list's database read every
-wire back unchanged and found one new marker, a short on M2 between the open net ``net26793`` and
-the moved net ``net15035`` at (157.85, 132.48) um, which the check of the cut-down copy had not
-shown:
+The markers that stay at the end of each group are the clock-wire markers of the router's tiles.
+In group 4 the router's check found two new shorts on M2 between the open net ``net26793`` and the
+kept net ``net15154``, where the input pin of the new buffer ``wire26797`` lies under the kept
+wire. The second round opened ``net15154`` and ended with no new marker in the copy. The merge of
+groups 1 to 5 into the change list's database read every wire back unchanged, and its check of the
+same boxes then found that short again:
 
 .. code-block:: text
 
-   [WARNING FLW-0790] ECO merge: new marker violation type: Short, srcs: net:net15035 net:net26793, bbox = (157.8460, 132.4800) - (157.8830, 132.4980) on Layer M2.
+   [WARNING FLW-0790] ECO merge: new marker on net15154.
+   [WARNING FLW-0790] ECO merge: new marker on net26793.
+   [INFO FLW-0796] ECO merge: 170 markers in the groups' boxes before, 171 after, 2 new or moved nets on new ones.
+   [ERROR FLW-0797] ECO merge: new markers on 2 new or moved nets.
+
+The variant that let the router move every kept net inside a group's box (groups 1 to 5 in 1 to
+9 minutes, at most 7.7 GB, 87 kept nets moved) ended the same way, with a short between
+``net26793`` and the moved net ``net15035`` at the same pin.
 
 Group 6 holds 134 of the 148 open nets: the bus ``line_data`` toward the bottom edge, the moved
 ingress subtree's net ``delaynet_70_clk`` (41 by 32 um) and their hold buffers. Its windows
-reach 18,255 kept nets, and the router passed 20 GB while it read them, in both variants. No
-routed database of the whole change list was therefore made, and the ECO's result was not
-extracted, timed, filled or finished.
+reach 18,255 kept nets, and the router passed 20 GB while it read them. No routed database of the
+whole change list was therefore made, and the ECO's result was not extracted, timed, filled or
+finished. Groups 1 to 5, 14 open nets, took 47 minutes, against the aim of 30 minutes for a few
+hundred cells.
 
 What is open
 ============
@@ -261,8 +272,10 @@ What is open
   reaches 18,062 by that count. The count was seen to trigger; the fallback's own route was not
   run. Splitting such a group into parts routed one after another, each merged before the next
   is cut, would keep it within bounds and has not been tried.
-* The merge of group 4 found a short that the cut-down copy's check did not; its cause is not
-  known, and the merge stops on it as it should.
+* The merge finds a short at ``wire26797``'s input pin that the cut-down copy's check does not,
+  in both variants. Its cause is not known, and the merge stops on it.
+* Each group walks its box three times with the router's fixed cost per tile, so a group of a few
+  nets still takes minutes (group 4: 23 minutes in two rounds).
 * The clock-wire markers of the router's tiles were compared with its own check in one box of
   run 23's routed database only; sign-off's DRC was not run on any result of this run.
 * DRT-1231 did not occur in run 24, so the retry that opens its net has not run.
