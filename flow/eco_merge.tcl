@@ -1,7 +1,7 @@
 # Wires of the ECO's open nets put into the database of the change list of xdc
 #
 # flow/eco_route.tcl routed the open nets in cut-down copies, one group at a time, and wrote
-# their wires as the wire decoder reads them, together with the kept wires that it moved.
+# their wires as the wire decoder reads them, together with the kept nets that it opened.
 # They are encoded here in the same order, so every other wire stays as the first detailed
 # route left it.
 
@@ -33,7 +33,7 @@ proc eco_rewire {name ops} {
   global block
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-    utl::error FLW 798 "ECO merge: moved net $name is missing or has no wire."
+    utl::error FLW 798 "ECO merge: opened net $name is missing or has no wire."
   }
   odb::dbWire_destroy [$net getWire]
   eco_wire $name $ops
