@@ -232,24 +232,28 @@ the worst setup slack fell from 0.0 ps after global route to -18.3 ps after deta
 the threshold swaps took that miss to +4.6 ps (run 19c).
 
 The ECO on the routed database (``flow/eco.tcl``) measures again with extracted parasitics, which
-equal sign-off's (run 24). It moves the tree in the same way where a port register lies beyond 40 ps
-at SS or FF, with the tree stage's aim of 30 ps, and repairs slew, setup and hold wherever setup or
-hold misses, with 2 ps of setup and 3 ps of hold to spare. The threshold swaps that follow (see
-Timing) keep the routing. The ECO runs in two sessions. The first extracts the routed database,
-makes the changes and writes them as a change list. The second plays the list on the router's
-database, in which nothing has been extracted, because extraction rewrites the routed wires and the
-router would then start every net again. Only the nets that the list touches lose their wires. The
-router walks every tile of the block in its first iterations however few nets are open, so the open
-nets are routed in groups, each in a copy of the database cut down to windows 4 um around their
-guides, and their wires are then put into the database (``flow/eco_route.tcl``,
-``flow/eco_merge.tcl``). The router's own check over each group's box must find no new marker on a
-new wire. A pin that the router finds without an access point (DRT-1231) adds its net to the open
-ones, and the route starts again. The router needs about 1 MB for each kept net in a group, so a
-group that reaches more than 8,000 kept nets falls back to taking out every signal wire and routing
-again from the guides (2 h 40 min in run 15). In run 24 five groups of 2 to 4 open nets routed in 1
-to 23 minutes each below 8.2 GB, and the sixth, with 134 open nets and 18,255 kept nets, needed more
-than 20 GB. An empty change list leaves the routed database as it is, and the flow goes on to the
-swaps.
+equal sign-off's (run 24). It moves the tree in the same way where a port register lies beyond
+40 ps at SS or FF, aiming at 30 ps, and repairs slew, setup and hold wherever hold misses or setup
+misses by more than 15 ps, with 2 ps of setup and 3 ps of hold to spare and the kit's hold delay
+cells. Smaller setup misses are left to the threshold swaps that follow (see Timing), which keep
+the routing but cannot delay a scan input driven straight from its neighbour or an input port.
+The ECO runs in two sessions. The first extracts the routed database, makes the changes and writes
+them as a change list. The second plays the list on the router's database, in which nothing has
+been extracted, because extraction rewrites the routed wires and the router would then start every
+net again. Every signal wire is then taken out and routed again from the guides, which takes about
+as long as the first detailed route (2 h 40 min in run 15). An empty change list leaves the routed
+database as it is, and the flow goes on to the swaps.
+
+Routing only the nets that the list touches, with every other wire kept, is not yet part of the
+flow. The router walks every tile of the block in its first three iterations however few nets are
+open, and each tile reads and checks every shape in it, so in run 15 one such iteration cost 27
+minutes and 39 GB, 74% of a full route's first iteration. Run 24 routed the open nets in groups,
+each in a copy of the database cut down to windows around their guides, and merged the wires
+back. Five groups of 2 to 4 open nets routed in 1 to 23 minutes each below 8.2 GB, but the merge
+found a new short on M2 at one new buffer that the group's own check had not shown, and the
+largest group (134 open nets beside 18,255 kept ones) needed more than 20 GB. Until that is
+solved, the tree stage's hold margin and port aim are set so that the list stays empty, as it was
+in runs 21 and 23.
 
 Modes
 -----

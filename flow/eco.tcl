@@ -48,11 +48,11 @@ source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] port_clock.tcl]
 
 # Port registers against the mean arrival
-# The limit is 5% of the period at every corner, and sign-off judges it. The tree stage aims
-# at 30 ps, and routing took the worst register to 42.6 ps in run 19, 45.4 ps in run 21 and
-# 42.5 ps in run 23. A register beyond 40 ps here makes this ECO move the tree, with the tree
-# stage's aim of 30 ps. In run 21 such a move took setup from -4.1 to -38.6 ps and hold from
-# +1.8 to -7.6 ps, which the repair below mends.
+# The limit is 5% of the period at every corner, and sign-off judges it. Routing took the
+# worst register to 42.6 ps in run 19, 45.4 ps in run 21 and 42.5 ps in run 23, about 13 ps
+# beyond the tree stage, which now aims at 25 ps. A register beyond 40 ps here makes this ECO
+# move the tree, aiming at 30 ps. In run 21 such a move took setup from -4.1 to -38.6 ps and
+# hold from +1.8 to -7.6 ps, which the repair below mends.
 set ::port_limit 50.0
 set ::port_aim 30.0
 set ::clock_delay_prefix eco_clkdelay_
@@ -64,15 +64,23 @@ if {[worst_port_offset $offsets] > 40.0} {
 }
 
 # Slew, setup and hold
-# This extraction gives exactly sign-off's parasitics (run 24), so every miss is repaired with
-# small margins: 2 ps of setup and 3 ps of hold. The threshold swaps that follow keep them.
+# This extraction gives exactly sign-off's parasitics (run 24). The threshold swaps that follow
+# mend setup misses of a few picoseconds without touching the routing (-18.3 to +4.6 ps in run
+# 19c, -4.0 to +7.7 ps in run 26), but they cannot delay a scan input that its neighbour drives
+# directly or an input port. Every hold miss is therefore repaired here, and setup only past
+# their reach. A non-empty change list costs a second detailed route. The timer is brought up
+# to date first, since the tree may have moved above.
+sta::arrivals_invalid
 set setup_wns [expr {[sta::worst_slack_scene slow max] * 1e12}]
 set hold_wns [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) * 1e12}]
 utl::info FLW 757 "ECO: setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps before repair."
-if {$setup_wns < 0.0 || $hold_wns < 0.0} {
+if {$setup_wns < -15.0 || $hold_wns < 0.0} {
+  set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 2 -skip_last_gasp
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 3 -setup_margin 0
+  set_dont_use $hold_cells
 }
 
 # Legalize only the new and resized cells

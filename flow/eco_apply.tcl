@@ -1,7 +1,7 @@
 # ECO change list played on the routed database of xdc
 #
 # No extraction runs in this session, so the database stays as the router wrote it, apart
-# from the changes and the wires of the nets that they touch.
+# from the changes and the wires taken out below.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 read_db $::env(ECO_INPUT)
@@ -86,56 +86,29 @@ source $::env(ECO_DIR)/changes.tcl
 source [file join [file dirname [info script]] connect.tcl]
 check_placement -verbose
 
-# Wires taken out
-# Only the touched nets lose their wires, and so do nets with a pin that had no access point
-# in an earlier detailed route of this ECO (DRT-1231, listed in access_pins.txt as the log
-# writes them). Their kept wires reach the pin where the first route's access point lay, and
-# the router stops when none of the pin's access points falls inside the tile that holds
-# that wire.
+# Routing
+# A detailed route that keeps the untouched wires stopped twice with a pin that had no access
+# point (DRT-1231, run 15), once with only the touched nets taken out and once with the nets
+# of every cell within 2 um of a changed cell as well. Every signal wire is therefore taken
+# out, and the detailed route works from the guides, which global routing here renews for
+# the touched nets.
 global_route -end_incremental -congestion_report_file $::env(ECO_DIR)/congestion_apply.rpt
-set access_file $::env(ECO_DIR)/access_pins.txt
-if {[file exists $access_file]} {
-  set channel [open $access_file]
-  foreach pin [split [string trim [read $channel]] \n] {
-    set pin [string map {\\ {}} $pin]
-    set slash [string last / $pin]
-    set owner [string range $pin 0 [expr {$slash - 1}]]
-    set term [string range $pin [expr {$slash + 1}] end]
-    if {$owner eq "PIN"} {
-      set net [[$block findBTerm $term] getNet]
-    } else {
-      set net [[[find_inst $owner] findITerm $term] getNet]
-    }
-    lappend reroute $net
-  }
-  close $channel
-}
 set unguided 0
-set wires 0
-foreach net [lsort -unique $reroute] {
+foreach net $reroute {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
     incr unguided
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wires
   }
 }
 if {$unguided > 0} {
   utl::error FLW 773 "$unguided nets of the ECO have no routing guide."
 }
-
-# Full detailed route
-# Where a group of open nets is too large for the ECO's own route (full_route.txt), every
-# signal wire is taken out and the flow's detailed route works from the guides.
-if {[file exists $::env(ECO_DIR)/full_route.txt]} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr wires
-    }
+set wires 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wires
   }
 }
-utl::info FLW 772 "ECO: [llength [lsort -unique $reroute]] nets to route, wires of $wires nets taken out."
+utl::info FLW 772 "ECO: [llength $reroute] nets touched, wires of $wires nets taken out."
 
 write_db $::env(ECO_OUTPUT)

@@ -139,68 +139,30 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb $(FLOW_KEYS)/route.key
 # ECO on the router's database, then detailed route and fill of its result. These stages
 # run as a flow variant of their own, so that the first route stays as it was. The analysis
 # session extracts and writes a change list, and a second session plays it on the routed
-# database, where nothing has been extracted, and takes out the wires of the nets that it
-# touches. The detailed route then routes those nets alone and keeps every other wire
-# (flow/eco_route.tcl). With an empty change list the routed database goes on as it is.
+# database, where nothing has been extracted. With an empty change list the routed database
+# goes on as it is.
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/xdc/eco
-ECO_LOGS = $(FLOW_DIR)/logs/asap7/xdc/eco
 
-# The open nets are routed in groups, each in a session of its own (flow/eco_route.tcl), and
-# flow/eco_merge.tcl puts their wires into the database. A detailed route that stops on a
-# pin without an access point (DRT-1231) names a pin of a kept net. That net's wire is then
-# taken out as well and the change list played again, at most three times.
-# The route sessions run on 4 threads, which keeps each below 10 GB (run 24).
-ECO_ACCESS = $(FLOW_DIR)/eco/access_pins.txt
-ECO_ROUTE_RUN = $(ORFS_ECO) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-  ECO_OUTPUT=$(abspath $(ECO_RESULTS))/5_1_grt.odb ECO_DIR=$(abspath $(FLOW_DIR))/eco
-# A group too large for the route in groups (full_route.txt) falls back to the full
-# detailed route (run 15).
-ECO_APPLY_RUN = $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl \
-  RUN_LOG_NAME_STEM=5_1_eco_apply ECO_INPUT=$(abspath $(FLOW_DIR))/route.odb \
-  ECO_DIR=$(abspath $(FLOW_DIR))/eco ECO_OUTPUT=$(abspath $(ECO_RESULTS))/5_1_grt.odb
-define eco_reroute
-for attempt in 1 2 3; do \
-  $(ECO_APPLY_RUN) || exit 1; \
-  rm -f $(FLOW_DIR)/eco/groups.txt $(FLOW_DIR)/eco/routes_*.tcl $(FLOW_DIR)/eco/box_*.txt \
-    $(ECO_LOGS)/5_2_route_*.log; \
-  routed=1; group=1; \
-  while true; do \
-    $(ECO_ROUTE_RUN) RUN_LOG_NAME_STEM=5_2_route_$$group ECO_GROUP=$$group || { routed=0; break; }; \
-    if [ -f $(FLOW_DIR)/eco/full_route.txt ]; then \
-      $(ECO_APPLY_RUN) && $(ORFS_ECO) do-5_2_route && exit 0 || exit 1; \
-    fi; \
-    [ $$group -ge $$(cat $(FLOW_DIR)/eco/groups.txt) ] && break; \
-    group=$$((group + 1)); \
-  done; \
-  if [ $$routed = 1 ]; then \
-    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_merge.tcl RUN_LOG_NAME_STEM=5_2_route_merge \
-      ECO_OUTPUT=$(abspath $(ECO_RESULTS))/5_1_grt.odb ECO_DIR=$(abspath $(FLOW_DIR))/eco \
-      && exit 0 || exit 1; \
-  fi; \
-  grep -q 'ERROR DRT-1231' $(ECO_LOGS)/5_2_route_$$group.log || exit 1; \
-  sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-    $(ECO_LOGS)/5_2_route_$$group.log >> $(ECO_ACCESS); \
-done; exit 1
-endef
-
+# The detailed route here runs flow/notch_edge.tcl too
 ECO_ROUTE_KEY = $(call flow_key,eco_route,eco_route.odb,route, \
 	$(FLOW_CONFIG) flow/eco.tcl flow/port_clock.tcl flow/eco_changes.tcl flow/eco_apply.tcl \
-	flow/eco_route.tcl flow/eco_merge.tcl flow/eco_common.tcl flow/connect.tcl \
-	flow/stage_report.tcl constraints/flow.sdc)
+	flow/connect.tcl flow/stage_report.tcl flow/notch_edge.tcl constraints/flow.sdc)
 $(FLOW_KEYS)/eco_route.key: FORCE | $(FLOW_KEYS)/tools.key $(FLOW_DIR)/route.odb
 	+@$(ECO_ROUTE_KEY)
 
 $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/route.odb $(FLOW_KEYS)/eco_route.key
 	mkdir -p $(ECO_RESULTS)
 	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	rm -f $(FLOW_DIR)/eco/changes.tcl $(ECO_ACCESS) $(FLOW_DIR)/eco/full_route.txt
+	rm -f $(FLOW_DIR)/eco/changes.tcl
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_1_eco \
 	  ECO_INPUT=$(abspath $<) ECO_DIR=$(abspath $(FLOW_DIR))/eco
 	test -s $(FLOW_DIR)/eco/changes.tcl
 	if grep -q '^eco_' $(FLOW_DIR)/eco/changes.tcl; then \
-	  ($(eco_reroute)) && \
-	  $(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_1_eco_apply \
+	    ECO_INPUT=$(abspath $<) ECO_DIR=$(abspath $(FLOW_DIR))/eco \
+	    ECO_OUTPUT=$(abspath $(ECO_RESULTS))/5_1_grt.odb && \
+	  $(ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  cp $(ECO_RESULTS)/5_route.odb $@; \
 	else \
 	  echo "eco_route: empty change list, the routed database goes on unchanged" && \
