@@ -281,3 +281,13 @@ What is open
 * DRT-1231 did not occur in run 24, so the retry that opens its net has not run.
 * Setup, hold and port registers after the route are not known; the figures above are the
   analysis session's, with estimated parasitics on the changed nets.
+
+What went into the flow
+=======================
+
+The new triggers and the finding that the ECO's extraction equals sign-off's went into
+``flow/eco.tcl``. The grouped route did not: with the short at the merge unexplained and the
+largest group past 20 GB, it would stop a clean ``make signoff`` as soon as the change list is not
+empty. Its scripts (``eco_route.tcl``, ``eco_merge.tcl``, ``eco_common.tcl`` and the changes to
+``eco_apply.tcl`` and ``flow/flow.mk``, commits 69c5077 to edf2662) were taken out again in
+8f150a3, and a non-empty list is routed again from the guides, as in run 23's flow.
