@@ -307,6 +307,19 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - the flow's -1.8 ps at FF came from a -20 ps minimum input delay that OpenSTA kept in the
        SDC of every stage after the tree; flow and sign-off now within 2.9 ps at every corner
        (r23b-correlation.rst)
+   * - 24
+     - 69c5077 to edf2662
+     - ECO on run 23's routed database with the new triggers: 64 changed cells, 148 nets to route
+       again; open nets routed in groups in cut-down copies, five of six groups routed
+     - -4.0 before, +2.3 after the changes (estimated on the changed nets)
+     - -10.5 before, 0.0 after
+     - +3.4 before, +3.1 after (FF, estimated)
+     - n/a
+     - 2 new markers at the merge (a short on M2); flow stopped
+     - 14,986 (after the changes)
+     - the ECO's extraction equals sign-off's on every net; groups of 2 to 4 open nets routed in 1
+       to 23 min below 8.2 GB, the largest (134 open, 18,255 kept nets) passed 20 GB; the grouped
+       route stays out of the flow (r24-incremental-eco.rst)
    * - 25
      - 358eed5
      - tree stage and global route on run 23's placement, designed tree, four versions (a to d)
