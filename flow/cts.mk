@@ -17,4 +17,4 @@ export TREE_REGISTER_STAGES = 2
 
 # Port registers and hold, aimed at the routed result
 export TREE_PORT_AIM = 25
-export TREE_HOLD_MARGIN = 10
+export TREE_HOLD_MARGIN = 15

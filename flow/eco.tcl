@@ -65,16 +65,30 @@ if {[worst_port_offset $offsets] > 40.0} {
 
 # Slew, setup and hold
 # This extraction gives exactly sign-off's parasitics (run 24). The threshold swaps that follow
-# mend setup misses of a few picoseconds without touching the routing (-18.3 to +4.6 ps in run
-# 19c, -4.0 to +7.7 ps in run 26), but they cannot delay a scan input that its neighbour drives
-# directly or an input port. Every hold miss is therefore repaired here, and setup only past
-# their reach. A non-empty change list costs a second detailed route. The timer is brought up
-# to date first, since the tree may have moved above.
+# mend setup misses of a few picoseconds (-18.3 to +4.6 ps in run 19c, -4.0 to +7.7 ps in run
+# 26) and small hold misses where a cell on the path has setup to spare, without touching the
+# routing. They cannot delay a scan input that its neighbour drives directly or an input fed
+# straight from its port. Repair therefore runs here for any hold miss at such an endpoint, for
+# hold misses past 10 ps and for setup misses past 15 ps. A non-empty change list costs a second
+# detailed route. The timer is brought up to date first, since the tree may have moved above.
 sta::arrivals_invalid
 set setup_wns [expr {[sta::worst_slack_scene slow max] * 1e12}]
 set hold_wns [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) * 1e12}]
-utl::info FLW 757 "ECO: setup [format %.1f $setup_wns] ps, hold [format %.1f $hold_wns] ps before repair."
-if {$setup_wns < -15.0 || $hold_wns < 0.0} {
+set from_ports {}
+foreach pin [get_fanout -from [all_inputs] -endpoints_only -flat -trace_arcs enabled] {
+  dict set from_ports [get_full_name $pin] 1
+}
+set unswappable 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 \
+                    -endpoint_path_count 1] {
+  set pin [get_full_name [$path_end pin]]
+  if {[string match */SI $pin] || [dict exists $from_ports $pin]} {
+    incr unswappable
+  }
+}
+utl::info FLW 757 [format "ECO: setup %.1f ps, hold %.1f ps, %d hold misses at scan inputs or inputs before repair." \
+                     $setup_wns $hold_wns $unswappable]
+if {$setup_wns < -15.0 || $hold_wns < -10.0 || $unswappable > 0} {
   set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 2 -skip_last_gasp
