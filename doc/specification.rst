@@ -214,7 +214,7 @@ at least half of its registers, and otherwise at the register itself. An early p
 a short chain of ``BUFx4f`` buffers of its own ahead of its clock pin. The procedures find the
 chains and subtrees by connectivity (``flow/port_clock.tcl``), so the ECO uses them on any tree.
 
-The tree stage repairs setup with 10 ps to spare and then hold in one call with 10 ps to spare
+The tree stage repairs setup with 10 ps to spare and then hold in one call with 15 ps to spare
 (``TREE_HOLD_MARGIN``), with the kit's hold delay cells freed for that call (see Timing, Hold
 margin). The stage reports the hold buffers that the call added, split into scan buffers (every
 register pin at the end of the buffer's chain is a scan input) and functional ones, and the worst
@@ -233,10 +233,11 @@ the threshold swaps took that miss to +4.6 ps (run 19c).
 
 The ECO on the routed database (``flow/eco.tcl``) measures again with extracted parasitics, which
 equal sign-off's (run 24). It moves the tree in the same way where a port register lies beyond
-40 ps at SS or FF, aiming at 30 ps, and repairs slew, setup and hold wherever hold misses or setup
-misses by more than 15 ps, with 2 ps of setup and 3 ps of hold to spare and the kit's hold delay
-cells. Smaller setup misses are left to the threshold swaps that follow (see Timing), which keep
-the routing but cannot delay a scan input driven straight from its neighbour or an input port.
+40 ps at SS or FF, aiming at 30 ps. It repairs slew, setup and hold where hold misses at a scan
+input or at an input fed from its port, where hold misses by more than 10 ps, or where setup misses
+by more than 15 ps, with 2 ps of setup and 3 ps of hold to spare and the kit's hold delay cells.
+Smaller misses are left to the threshold swaps that follow (see Timing), which keep the routing
+but cannot delay a scan input driven straight from its neighbour or an input fed from its port.
 The ECO runs in two sessions. The first extracts the routed database, makes the changes and writes
 them as a change list. The second plays the list on the router's database, in which nothing has
 been extracted, because extraction rewrites the routed wires and the router would then start every
@@ -252,8 +253,8 @@ each in a copy of the database cut down to windows around their guides, and merg
 back. Five groups of 2 to 4 open nets routed in 1 to 23 minutes each below 8.2 GB, but the merge
 found a new short on M2 at one new buffer that the group's own check had not shown, and the
 largest group (134 open nets beside 18,255 kept ones) needed more than 20 GB. Until that is
-solved, the tree stage's hold margin and port aim are set so that the list stays empty, as it was
-in runs 21 and 23.
+solved, the tree stage's hold margin (15 ps) and port aim (25 ps) are chosen so that the list stays
+empty, as it was in runs 21 and 23.
 
 Modes
 -----
@@ -1213,8 +1214,8 @@ from that of its worst path by more than 0.5 ps.
 Hold margin
 -----------
 
-Hold is repaired once, at the tree stage, with 10 ps to spare at the slow and fast corners and
-estimated parasitics. For that call the flow frees the kit's hold delay cells (``HB1xp67`` to
+Hold is repaired once, at the tree stage, with 15 ps to spare at the slow and fast corners and
+estimated parasitics (``TREE_HOLD_MARGIN`` in ``flow/cts.mk``). For that call the flow frees the kit's hold delay cells (``HB1xp67`` to
 ``HB4xp67``), which the platform bars with every other ``xp`` cell. At FF and 1.44 fF of load
 ``HB4xp67`` delays 40.7 ps against 12.8 ps for ``BUFx2``, for 1.4 times the area. On run 23's
 placement and tree one call with these cells added 1,658 of them, 334 on scan paths, where run 23's
@@ -1257,14 +1258,45 @@ A scan input shares most of its clock path with the flop that drives it, so it d
 SRAM inputs drift most, with their clock feeds and pins on M4. On the designed tree the worst hold
 slack at FF moved from the tree stage to global route by -6.0 ps into scan inputs, -3.5 ps from
 input ports and -16.2 ps on functional paths (run 25), and from global route to sign-off's
-extraction it rose by 3.2 ps in run 23. Each picosecond of margin above 10 ps costs about 900
-``BUFx2`` buffers (runs 19 to 23), so we keep 10 ps. Global route's bounded repair mends the few
-functional outliers it sees (34 buffers in run 25), and the endpoints that still miss after
-routing, a few tens in this population, go to the ECO. It repairs every setup and hold miss that
-the extracted parasitics show and routes only the nets it changed (see Clock tree). One call at
-10 ps added 4,044 ``BUFx2`` on the designed tree (run 25) and 1,658 delay cells on run 23's tree
-(run 27).
+extraction it rose by 3.2 ps in run 23.
 
+With the delay cells a picosecond of margin is cheap until the scan inputs come in. On the
+designed tree and run 23's placement one call added (runs 28 and 29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Hold buffers
+     - On scan paths
+     - Area at the tree stage
+     - Worst hold at FF after the call
+   * - 10 ps
+     - 1,826
+     - 268
+     - 14,087.3 um2
+     - +10.0 ps
+   * - 15 ps
+     - 3,216
+     - 1,522
+     - 14,229.1 um2
+     - +14.8 ps
+   * - 20 ps
+     - 10,222
+     - 8,381
+     - 14,944.1 um2
+     - -16.5 ps, one scan input left unrepaired
+
+About 8,000 scan inputs lie between 15 and 20 ps of hold slack once the tree is built, so 20 ps
+breaks both the buffer and the area target, and one call at that margin again leaves a scan input
+that a smaller margin mends (as in run 20). We use 15 ps. It covers all but 0.06% of the scan
+inputs, 0.6% of the functional endpoints and the inputs, and 5% of the SRAM inputs, by the drift
+above. The scan inputs and the inputs fed from their ports are what the threshold swaps cannot
+mend, because no cell stands between the driving flop or port and the endpoint, and for them the
+margin leaves almost no miss. Global route's bounded repair mends the few functional outliers it
+sees (34 buffers in run 25, 16 in run 28). What still misses after routing goes to the threshold
+swaps, and the ECO repairs any miss at a scan input or an input, any past 10 ps and any setup miss
+past 15 ps (see Clock tree).
 Verification
 ============
 
