@@ -370,7 +370,7 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - mean insertion 481.4 ps at SS (tree stage, estimated); 1,826 + 16 hold buffers, 268 on scan
        paths (r28-combined-tree-stage.rst)
    * - 29
-     - 9bb9df4, with 15 and 20 ps in ``flow/cts.mk``
+     - 5b2fea9, with 15 and 20 ps in ``flow/cts.mk``
      - tree stage of run 28 on run 23's placement with hold margins of 15 and 20 ps
      - -2.0 (15 ps), -1.4 (20 ps), tree stage
      - -2.0, -1.4
