@@ -80,8 +80,9 @@ Done so far:
 - The flow's final report read -1.8 ps of hold at FF on an ingress input where sign-off read
   +8.6 ps. OpenSTA keeps the lower of two minimum input delays on a port that counts from a
   reference pin and cannot unset it, so the tree stage's -20 ps input margin stayed in the SDC of
-  every later stage, the ECO's included. The tree stage now writes its SDC ahead of the margin,
-  and the later stages read that file. On run 23's database the flow's slack then equals
+  every later stage, the ECO's included. The input margin is gone (hold is repaired in one call,
+  below), so the SDC that the tree stage writes carries sign-off's budgets. With the margin taken
+  out of run 23's SDC, the flow's slack on run 23's database equals
   sign-off's at SS and FF for hold (+30.7 and +8.6 ps) and SS setup (+7.7 ps), and lies 2.9 ps
   from it for FF setup (another reference register), 0.4 ps for TT setup and 0 ps for TT hold.
 - The tree is designed by level (run 25): the clock mux, a buffer and the block gate beside the
@@ -90,12 +91,19 @@ Done so far:
   each tap and gate. Clock nets run on M5 to M7 and are estimated there. On run 23's placement the
   mean insertion delay at SS is 481.4 ps at the tree stage (estimated), against 706.1 ps for run
   23's tree with the same estimate; skew is 174.1 ps against 129.4 ps.
-- Hold is repaired once at the tree stage, with 10 ps to spare and the kit's hold delay cells
+- Hold is repaired once at the tree stage, with 15 ps to spare and the kit's hold delay cells
   (`HB1xp67` to `HB4xp67`), which the platform bars with every `xp` cell. With the designed tree
-  this gives 1,826 hold buffers at the tree stage and 16 more at global route, 268 of them on scan
-  paths, and 14,093.7 um2 of standard cells at global route, with setup +10.9 ps and hold +5.3 ps
-  at FF and no overflow (run 28). The 10 ps margin is derived from run 23's drift of each class of
-  endpoint from the tree stage to the routed result (specification, Timing, Hold margin).
+  one call at 10 ps gave 1,826 hold buffers at the tree stage (16 more at global route, 14,093.7
+  um2 of standard cells, setup +10.9 ps and hold +5.3 ps at FF at global route, no overflow, run
+  28), and 15 ps gives 3,216 and 14,229.1 um2 at the tree stage (run 29). The margin is derived
+  from run 23's drift of each class of endpoint from the tree stage to the routed result, so that
+  scan inputs and inputs, which the threshold swaps cannot mend, reach routing with almost no miss
+  (specification, Timing, Hold margin).
+- The ECO's extraction equals sign-off's on every net of run 23's database (run 24). It now
+  repairs every hold miss at a scan input or an input, hold misses past 10 ps, setup misses past
+  15 ps and port registers past 40 ps, with the delay cells. Routing only the nets that it changed
+  is not in the flow: run 24 routed them in groups in cut-down copies, but the merge found a short
+  and the largest group needed over 20 GB, so a non-empty list is still routed again in full.
 - The hand-off SDC is written for each mode and corner, each counting from that corner's own
   reference register, as sign-off's timing does.
 - The final report no longer runs the platform's IR analysis, which assumes a 140 um bump pattern
@@ -106,12 +114,12 @@ Done so far:
   +7.7 ps setup at SS and +8.6 ps hold at FF after the same 76 swaps, within 0.05 ps of a fresh
   session (run 26).
 
-Open items of release 1.0 that release 1.1 takes up: the mean insertion delay and the hold
-buffers above; a non-empty ECO change list still costs a full detailed route of about 2 h 40 min
-(routing only the changed nets stopped with a pin without access, DRT-1231, in run 15); the
-ECO's port-register trigger of 48 ps
-leaves 2 ps to sign-off's limit. Known weakness: the block clock's stop limit of one cycle has no
-margin and is checked only in the idle run.
+Still open for release 1.1: no routed build of this flow exists yet, so every target above
+is still to be measured by a clean `make signoff`; an ECO with a non-empty change list still costs
+a second full detailed route (about 2 h 40 min); the skew of the designed tree at the tree stage
+is 174 ps at SS against 129 ps for run 23's tree with the same estimate, because the tree
+builder's local trees under the register-group gates differ by up to 105 ps. Known weakness: the
+block clock's stop limit of one cycle has no margin and is checked only in the idle run.
 
 **RTL freeze** is declared at commit b69be3b, the last change to `rtl/` (the dispatcher's backlog
 counts only valid slots, found by the power run of run 8). Any later RTL change needs a reason from
