@@ -444,8 +444,9 @@ last column names the check that now covers it.
        run 23 read -1.8 ps of hold at FF on ``in_data[61]``, where sign-off read +8.6 ps as the
        worst of the block.
      - Major
-     - The tree stage writes its SDC ahead of the margin, and the later stages read that file. On
-       run 23's database the final report's slack then equals sign-off's at SS and FF for hold.
+     - The input margin is gone: the tree stage repairs hold in one call and leaves the input
+       budgets as sign-off has them. With the margin taken out of run 23's SDC, the final
+       report's slack equals sign-off's at SS and FF for hold (run 23b).
      - ``make flow-timing`` (fails on run 23: hold 10.4 ps apart at FF, 6.7 ps at TT)
 
 Release 1.1 review
@@ -480,17 +481,21 @@ the budgets and at the limits.
        -6.8 and -4.0 ps there, so misses of 0 to -10 ps would reach sign-off. Each non-empty
        change list also costs a full detailed route of 2 h 40 min.
      - Serious
-     - The incremental ECO route and the swaps on real timing come before the margin cut, and
-       the ECO repairs every miss that the extracted parasitics show.
-     - an incremental ECO on a non-empty list; hold at FF in the release run
+     - The swaps judge by updated timing (run 26). Routing only the changed nets is not in the
+       flow yet (run 24), so the margin is cut only as far as the delay cells allow with the
+       scan inputs and inputs still covered (15 ps, run 29), and the ECO repairs every miss that
+       the swaps cannot reach, with extraction equal to sign-off's.
+     - runs 24, 26 and 29; hold at FF in the release run
    * - C3
      - The hold-buffer target leaves no room for the measured drift. Repair adds about 900
        buffers a picosecond of margin (3,615 at 10 ps in run 19, 13,317 with the 20 ps call in
        run 22), so 5,000 allows about 11 ps, while hold drifted by 11.5 to 26 ps from the tree
        stage to the routed result.
      - Serious
-     - The margin stays near 10 ps, the drift is measured again on the new tree for each class
-       of endpoint, and the rest goes to the ECO.
+     - The kit's hold delay cells (about three times the delay of ``BUFx2`` for 1.4 times the
+       area) make a picosecond of margin cheap until the scan inputs come in. The drift is
+       measured for each class of endpoint (run 27), and 15 ps gives 3,216 buffers on the
+       designed tree (run 29).
      - ``make hold-buffers`` and hold at FF in the release run
    * - C4
      - A 500 ps insertion target sits at the topology's floor: run 18's designed tree read
