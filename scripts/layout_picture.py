@@ -98,4 +98,5 @@ def main():
     print(f"{args.picture}: {width} x {height} pixels, {args.um_per_pixel} um a pixel")
 
 
-main()
+if __name__ == "__main__":
+    main()

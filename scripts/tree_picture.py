@@ -6,10 +6,13 @@ engine and ingress gates. Usage: openroad -python scripts/tree_picture.py DATABA
 """
 
 import argparse
-import struct
-import zlib
+import os
+import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from layout_picture import write_png  # noqa: E402
 
 BACKGROUND = (255, 255, 255)
 NOTCH = (40, 40, 40)
@@ -19,19 +22,6 @@ TRUNK = (30, 90, 200)
 BRANCH = (20, 160, 60)
 TAP = (230, 120, 20)
 GATE = (200, 30, 30)
-
-
-def write_png(path, width, height, pixels):
-    raw = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
-
-    with open(path, "wb") as stream:
-        stream.write(b"\x89PNG\r\n\x1a\n")
-        stream.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        stream.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        stream.write(chunk(b"IEND", b""))
 
 
 def centre(box):
