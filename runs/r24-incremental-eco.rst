@@ -291,3 +291,15 @@ largest group past 20 GB, it would stop a clean ``make signoff`` as soon as the 
 empty. Its scripts (``eco_route.tcl``, ``eco_merge.tcl``, ``eco_common.tcl`` and the changes to
 ``eco_apply.tcl`` and ``flow/flow.mk``, commits 69c5077 to edf2662) were taken out again in
 8f150a3, and a non-empty list is routed again from the guides, as in run 23's flow.
+
+The merged analysis session (commit 9bb9df4) was run once more on run 23's routed database, with
+the tree stage's input margin taken out of its SDC:
+
+.. code-block:: text
+
+   [INFO FLW-0750] Clock balance pass 1, slow corner: port registers up to -26.4 ps from the mean (...), 0 over 50 ps.
+   [INFO FLW-0757] ECO: setup -4.0 ps, hold 2.9 ps, 0 hold misses at scan inputs or inputs before repair.
+   [INFO FLW-0759] ECO: 32 changes written, 11 nets to route again.
+
+Run 23's port register at 42.5 ps makes the ECO move the tree, the -4.0 ps of setup is left to the
+swaps, and the list of 32 changes would cost a full detailed route, which was not run.
