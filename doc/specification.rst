@@ -1448,3 +1448,32 @@ output is unknown after reset, utilization over the L, the SLVT share, the share
 SRAM enables in the idle run, the idle and quarter-load power ratios, the notch keep-out and the
 full-load IR map. A CI script holds the placed design and the flow settings to the floorplan and
 scan targets (utilization, keep-outs, pin sides, macro orientation, chains and routing layers).
+
+Release 1.1 adds checks of its own targets to ``make signoff``. They run after the sign-off
+command, because most of them read its figures or its extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Measured by
+   * - ``hold-buffers``
+     - at most 5,000 hold buffers, counted apart on scan and functional paths
+     - the cells that hold repair named ``holdN`` in the final database
+   * - ``clock-targets``
+     - mean insertion delay at most 550 ps at SS, port registers within 40 ps of the mean at SS
+     - ``scripts/clock_tree.sh`` with sign-off's extraction of each corner
+   * - ``clock-power``
+     - clock-tree power at full load below release 1.0's 7.886 mW
+     - sign-off's power figure
+   * - ``cell-power``
+     - standard-cell power at full load below release 1.0's 37.19 mW
+     - the workload power report (``make power-ratios``)
+   * - ``flow-timing``
+     - the flow's worst setup and hold slack within 3 ps of sign-off's at SS, TT and FF
+     - the flow's final report at SS and FF, and one session at TT with the flow's constraints
+       and extraction (``scripts/flow_timing.tcl``)
+
+The standard-cell area (at most 14,400 um2) is a goal of the sign-off configuration. Each of these
+checks failed on run 23's build, as it should.
