@@ -50,5 +50,16 @@ the margin covers all but 0.06% of the scan inputs and 0.6% of the inputs fed fr
 by run 23's drift from the tree stage to the routed result (run 27), and the 3,216 buffers leave
 room for the ECO. The flow now uses 15 ps.
 
+Global route of the 15 ps version found no overflow, repaired setup to +10.1 ps at SS and needed
+one hold buffer (two endpoints within 5 ps). With global-route parasitics the worst hold at FF was
++10.7 ps into scan inputs, +9.8 ps from inputs and +0.7 ps on functional paths before that buffer,
++6.6 ps after it, with 96,556 standard cells and 14,233.9 um2:
+
+.. code-block:: text
+
+   [INFO FLW-0773] grt_unrepaired fast hold slack: scan 10.7 ps (...), input 9.8 ps (...), functional 0.7 ps (u_context.port_id_2_q[8]$_DFFE_PP_/D)
+   [INFO FLW-0772] grt hold buffers 1: scan 0, functional 1.
+   [INFO FLW-0721] grt standard cells 96556, area 14233.9 um2
+
 Not run: detailed routing with either margin, so the misses after routing are a forecast from run
 23's drift.

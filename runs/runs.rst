@@ -371,12 +371,13 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
        paths (r28-combined-tree-stage.rst)
    * - 29
      - 5b2fea9, with 15 and 20 ps in ``flow/cts.mk``
-     - tree stage of run 28 on run 23's placement with hold margins of 15 and 20 ps
-     - -2.0 (15 ps), -1.4 (20 ps), tree stage
-     - -2.0, -1.4
-     - +14.8 (15 ps), -16.5 (20 ps) at FF
+     - tree stage of run 28 on run 23's placement with hold margins of 15 and 20 ps, and global
+       route of the 15 ps version
+     - -2.0 (15 ps), -1.4 (20 ps), tree stage; +10.1 at global route (15 ps)
+     - 0.0 at global route
+     - +14.8 (15 ps), -16.5 (20 ps) at FF, tree stage; +6.6 at global route (15 ps)
+     - 0
      - n/a
-     - n/a
-     - 14,229 (15 ps), 14,944 (20 ps)
+     - 14,229 (15 ps), 14,944 (20 ps), tree stage; 14,234 at global route (15 ps)
      - 3,216 hold buffers (1,522 scan) at 15 ps, 10,222 (8,381 scan) at 20 ps; the flow takes
        15 ps (r29-hold-margin.rst)
