@@ -95,7 +95,8 @@ Done so far:
   (`HB1xp67` to `HB4xp67`), which the platform bars with every `xp` cell. With the designed tree
   one call at 10 ps gave 1,826 hold buffers at the tree stage (16 more at global route, 14,093.7
   um2 of standard cells, setup +10.9 ps and hold +5.3 ps at FF at global route, no overflow, run
-  28), and 15 ps gives 3,216 and 14,229.1 um2 at the tree stage (run 29). The margin is derived
+  28). With 15 ps it gives 3,216, and at global route setup +10.1 ps, hold +6.6 ps at FF and
+  14,233.9 um2 with no overflow (run 29). The margin is derived
   from run 23's drift of each class of endpoint from the tree stage to the routed result, so that
   scan inputs and inputs, which the threshold swaps cannot mend, reach routing with almost no miss
   (specification, Timing, Hold margin).
