@@ -102,7 +102,7 @@ below:
 
 Before the bounded repair, the worst hold slack at FF had moved from the tree stage by -6.0 ps into
 scan inputs, -3.5 ps from input ports and -16.2 ps on functional paths (``u_context.port_id_2_q[0]``
-at -9.2 ps). The specification's Clock tree section derives the margin from these drifts.
+at -9.2 ps). The specification (Timing, Hold margin) uses these drifts.
 
 The nets between clock cells landed where they were estimated. Summed over the router's guides,
 they run 13.5 mm on M5, 12.6 mm on M6 and 2.9 mm on M4, the last at the pins of the SRAMs and the
