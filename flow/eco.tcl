@@ -95,6 +95,29 @@ if {$setup_wns < -15.0 || $hold_wns < -10.0 || $unswappable > 0} {
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin 3 -setup_margin 0
   set_dont_use $hold_cells
+
+  # Repair can leave an endpoint behind (RSZ-0064), such as a scan input fed straight from
+  # its port (run 30: scan_in[4] at -5.0 ps). Each such endpoint gets a delay cell of its own
+  # ahead of its pin, for up to three rounds.
+  set delay_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0]
+  set delays 0
+  for {set round 0} {$round < 3} {incr round} {
+    sta::arrivals_invalid
+    set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      break
+    }
+    set pins {}
+    foreach path_end $ends {
+      dict set pins [get_full_name [$path_end pin]] [$path_end pin]
+    }
+    dict for {name pin} $pins {
+      incr delays
+      insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+        -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays
+    }
+  }
+  utl::info FLW 758 "ECO: $delays delay cells ahead of endpoints that repair left."
 }
 
 # Legalize only the new and resized cells

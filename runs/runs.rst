@@ -381,3 +381,16 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - 14,229 (15 ps), 14,944 (20 ps), tree stage; 14,234 at global route (15 ps)
      - 3,216 hold buffers (1,522 scan) at 15 ps, 10,222 (8,381 scan) at 20 ps; the flow takes
        15 ps (r29-hold-margin.rst)
+   * - 30
+     - 5b2fea9 with 15 ps in ``flow/cts.mk`` (run 29's database), ECO analysis of 9bb9df4
+     - detailed route of run 29 on 12 threads (22 min 32 s, 19.1 GB), fill, and the ECO's analysis;
+       change list not routed
+     - 0.0 (extracted, before the ECO)
+     - 0.0
+     - -5.0 (SS), -4.7 (FF) before the ECO, at two scan or input endpoints
+     - 0
+     - 0 (router)
+     - 14,234
+     - mean insertion 470.0 ps at SS with extraction, skew 188.6 ps, clock-pin slew 44.6 ps at TT,
+       port registers within 25.4 ps, 3,216 hold buffers; the ECO's repair left ``scan_in[4]`` at
+       -5.0 ps (r30-trial-route.rst)

@@ -7,9 +7,10 @@ import sys
 
 import odb
 
-# repair_timing names each buffer that it inserts for hold "holdN", and nothing else in the
-# flow uses that prefix, so the name is the only record of why a buffer is there.
-HOLD_NAME = re.compile(r"^hold\d+$")
+# repair_timing names each buffer that it inserts for hold "holdN", and the ECO names the delay
+# cells that it puts ahead of endpoints that repair left "eco_hold_N". Nothing else in the flow
+# uses these names, so the name is the only record of why a buffer is there.
+HOLD_NAME = re.compile(r"^(hold\d+|eco_hold_\d+\w*)$")
 BUFFERS = re.compile(r"^(BUF|INV|HB)")
 FLOPS = re.compile(r"^(DFF|SDF)")
 SCAN_INPUT = "SI"

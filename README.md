@@ -62,8 +62,8 @@ Release 1.1 recovers clock and hold margin and area without giving up any target
 The RTL stays frozen, and `tb/` and `tests/cases/` equal the locked copies. Its targets are checked
 by `make signoff` (the project's own checks below, and a goal on `cell_area_um2` in
 `signoff/xdc.toml`), and each miss stands in `signoff/pending` with its figure. No release 1.1 build
-has been routed yet, so the measured figures are release 1.0's, and the trials below stop at
-global route.
+has passed through the whole flow yet, so the measured figures are release 1.0's, and the trials
+below stop at detailed route.
 
 | Figure | Release 1.0 (run 23) | Release 1.1 target | Check |
 |---|---|---|---|
@@ -105,6 +105,12 @@ Done so far:
   15 ps and port registers past 40 ps, with the delay cells. Routing only the nets that it changed
   is not in the flow: run 24 routed them in groups in cut-down copies, but the merge found a short
   and the largest group needed over 20 GB, so a non-empty list is still routed again in full.
+- A trial detailed route of run 29 (run 30, before the ECO): 0 violations in 22 min 32 s on 12
+  threads and 19.1 GB, against 2 h 41 min and 40.8 GB for run 23 on 8 threads. With extracted
+  parasitics the mean insertion delay is 470.0 ps at SS (346.2 TT, 276.3 FF), skew 188.6 ps,
+  clock-pin slew 44.6 ps at TT, port registers within 25.4 ps, 3,216 hold buffers and 14,233.9
+  um2; two endpoints at scan inputs or inputs miss hold by up to 5.0 ps, and the ECO now puts a
+  delay cell ahead of any endpoint that its repair leaves.
 - The hand-off SDC is written for each mode and corner, each counting from that corner's own
   reference register, as sign-off's timing does.
 - The final report no longer runs the platform's IR analysis, which assumes a 140 um bump pattern
@@ -115,9 +121,9 @@ Done so far:
   +7.7 ps setup at SS and +8.6 ps hold at FF after the same 76 swaps, within 0.05 ps of a fresh
   session (run 26).
 
-Still open for release 1.1: no routed build of this flow exists yet, so every target above
-is still to be measured by a clean `make signoff`; an ECO with a non-empty change list still costs
-a second full detailed route (about 2 h 40 min); the skew of the designed tree at the tree stage
+Still open for release 1.1: no clean `make signoff` of this flow has run, so every target
+above is still to be measured and signed off; an ECO with a non-empty change list still costs a
+second full detailed route (22 min in run 30's trial); the skew of the designed tree at the tree stage
 is 174 ps at SS against 129 ps for run 23's tree with the same estimate, because the tree
 builder's local trees under the register-group gates differ by up to 105 ps. Known weakness: the
 block clock's stop limit of one cycle has no margin and is checked only in the idle run.
