@@ -242,8 +242,13 @@ The ECO runs in two sessions. The first extracts the routed database, makes the 
 them as a change list. The second plays the list on the router's database, in which nothing has
 been extracted, because extraction rewrites the routed wires and the router would then start every
 net again. Every signal wire is then taken out and routed again from the guides, which takes about
-as long as the first detailed route (2 h 40 min in run 15). An empty change list leaves the routed
-database as it is, and the flow goes on to the swaps.
+as long as the first detailed route: 2 h 40 min with run 15's tree, and 22 min 32 s on 12 threads for
+the first route of the designed tree (run 30), whose clock nets carry no double-spacing rule. An
+empty change list leaves the routed database as it is, and the flow goes on to the swaps.
+
+Hold repair can leave an endpoint behind (RSZ-0064). In run 30 it left a scan input fed straight
+from ``scan_in[4]`` at -5.0 ps. The ECO therefore puts a delay cell (``HB4xp67``) of its own ahead
+of each endpoint that still misses, for up to three rounds.
 
 Routing only the nets that the list touches, with every other wire kept, is not yet part of the
 flow. The router walks every tile of the block in its first three iterations however few nets are
@@ -253,8 +258,8 @@ each in a copy of the database cut down to windows around their guides, and merg
 back. Five groups of 2 to 4 open nets routed in 1 to 23 minutes each below 8.2 GB, but the merge
 found a new short on M2 at one new buffer that the group's own check had not shown, and the
 largest group (134 open nets beside 18,255 kept ones) needed more than 20 GB. Until that is
-solved, the tree stage's hold margin (15 ps) and port aim (25 ps) are chosen so that the list stays
-empty, as it was in runs 21 and 23.
+solved, the tree stage's hold margin (15 ps) and port aim (25 ps) keep the list short, and a
+non-empty list costs one more full detailed route.
 
 Modes
 -----
