@@ -84,3 +84,18 @@ under the register-group gates still differ by up to about 105 ps.
 Not run: the change list's route, the swaps, the final stage, sign-off and the workload power, so
 the clock and standard-cell power, the flow's agreement with sign-off and the final slack are not
 known.
+
+The ECO with a delay cell for each endpoint that repair leaves (commit after 9bb9df4, same routed
+database):
+
+.. code-block:: text
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO FLW-0758] ECO: 1 delay cells ahead of endpoints that repair left.
+   [INFO FLW-0759] ECO: 133 changes written, 32 nets to route again.
+   [INFO FLW-0720] eco slow setup worst slack     13.0 ps  tns        0.0 ps
+   [INFO FLW-0720] eco slow hold  worst slack     14.3 ps  tns        0.0 ps
+   [INFO FLW-0720] eco fast hold  worst slack      3.2 ps  tns        0.0 ps
+
+These figures carry estimated parasitics on the 32 changed nets. The list (18 new or resized cells,
+one of them ``eco_hold_116675`` ahead of ``u_out_fifo.count_q[5]``) was not routed.
