@@ -85,7 +85,7 @@ Not run: the change list's route, the swaps, the final stage, sign-off and the w
 the clock and standard-cell power, the flow's agreement with sign-off and the final slack are not
 known.
 
-The ECO with a delay cell for each endpoint that repair leaves (commit after 9bb9df4, same routed
+The ECO with a delay cell for each endpoint that repair leaves (commit 1a1cf86, same routed
 database):
 
 .. code-block:: text
