@@ -23,6 +23,9 @@ builder's double-spacing rule, which this tree no longer uses, and that is the l
    [INFO DRT-0199]   Number of violations = 0.
    [INFO DRT-0267] cpu time = 03:57:54, elapsed time = 00:22:32, memory = 16635.26 (MB), peak = 19096.04 (MB)
 
+The routed database (``r30-route.png``, same colours as the README's picture) keeps run 23's
+placement, with the delay cells and the designed tree's buffers added.
+
 The ECO's analysis of the routed database (its own extraction, equal to sign-off's by run 24):
 
 .. code-block:: text

@@ -393,4 +393,4 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - 14,234
      - mean insertion 470.0 ps at SS with extraction, skew 188.6 ps, clock-pin slew 44.6 ps at TT,
        port registers within 25.4 ps, 3,216 hold buffers; the ECO's repair left ``scan_in[4]`` at
-       -5.0 ps (r30-trial-route.rst)
+       -5.0 ps (r30-trial-route.rst, r30-route.png)

@@ -65,15 +65,18 @@ by `make signoff` (the project's own checks below, and a goal on `cell_area_um2`
 has passed through the whole flow yet, so the measured figures are release 1.0's, and the trials
 below stop at detailed route.
 
-| Figure | Release 1.0 (run 23) | Release 1.1 target | Check |
-|---|---|---|---|
-| Hold buffers in the routed database | 13,324 (8,812 on scan paths, 4,512 functional) | at most 5,000 | `make hold-buffers` |
-| Mean insertion delay at SS, register and SRAM clock pins | 675.8 ps | at most 550 ps | `make clock-targets` |
-| Worst port register from the mean at SS, sign-off's parasitics | 42.5 ps | at most 40 ps | `make clock-targets` |
-| Clock-tree power at full load, sign-off's power check | 7.886 mW | below 7.886 mW | `make clock-power` |
-| Standard-cell power at full load, workload check | 37.19 mW | below 37.19 mW | `make cell-power` |
-| Standard-cell area, sign-off's `cell_area_um2` | 14,982.1 um2 | at most 14,400 um2 | goal in `signoff/xdc.toml` |
-| Flow's worst setup and hold slack against sign-off's, each corner | hold 10.4 ps apart at FF, 6.7 ps at TT | within 3 ps | `make flow-timing` |
+| Figure | Release 1.0 (run 23, 001f69d, final, sign-off) | Release 1.1 flow (run 30, 1a1cf86 flow on run 23's placement, routed, before the ECO, not signed off) | Release 1.1 target | Check |
+|---|---|---|---|---|
+| Hold buffers in the routed database | 13,324 (8,812 on scan paths, 4,512 functional) | 3,216 (1,528 scan, 1,688 functional) | at most 5,000 | `make hold-buffers` |
+| Mean insertion delay at SS, register and SRAM clock pins | 675.8 ps | 470.0 ps (extracted) | at most 550 ps | `make clock-targets` |
+| Worst port register from the mean at SS | 42.5 ps | 24.0 ps (extracted) | at most 40 ps | `make clock-targets` |
+| Clock-tree power at full load, sign-off's power check | 7.886 mW | not measured | below 7.886 mW | `make clock-power` |
+| Standard-cell power at full load, workload check | 37.19 mW | not measured | below 37.19 mW | `make cell-power` |
+| Standard-cell area, sign-off's `cell_area_um2` | 14,982.1 um2 | 14,233.9 um2 (before the ECO) | at most 14,400 um2 | goal in `signoff/xdc.toml` |
+| Flow's worst setup and hold slack against sign-off's, each corner | hold 10.4 ps apart at FF, 6.7 ps at TT | 2.9 ps worst, on run 23's database with the input margin taken out (run 23b, 4c29c2a) | within 3 ps | `make flow-timing` |
+
+Every row of release 1.1 is open until a clean `make signoff` of the landed commit measures it;
+the misses of release 1.0's build stand in `signoff/pending`.
 
 Done so far:
 
