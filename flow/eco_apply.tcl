@@ -87,11 +87,11 @@ source [file join [file dirname [info script]] connect.tcl]
 check_placement -verbose
 
 # Routing
-# A detailed route that keeps the untouched wires stopped twice with a pin that had no access
-# point (DRT-1231, run 15), once with only the touched nets taken out and once with the nets
-# of every cell within 2 um of a changed cell as well. Every signal wire is therefore taken
-# out, and the detailed route works from the guides, which global routing here renews for
-# the touched nets.
+# Only the touched nets lose their wires, so the detailed route keeps every other wire and the
+# parasitics that the ECO judged. The router can still stop on a pin of a kept net that it had
+# to rip up (DRT-1231, run 15). Each such pin is added to no_access.txt and the route is tried
+# again with that net's wire taken out as well (run 32). ECO_ROUTE_ALL takes out every signal
+# wire, the fallback of runs 15 and 30.
 global_route -end_incremental -congestion_report_file $::env(ECO_DIR)/congestion_apply.rpt
 set unguided 0
 foreach net $reroute {
@@ -102,9 +102,30 @@ foreach net $reroute {
 if {$unguided > 0} {
   utl::error FLW 773 "$unguided nets of the ECO have no routing guide."
 }
+set no_access $::env(ECO_DIR)/no_access.txt
+if {[file exists $no_access]} {
+  set stream [open $no_access]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set pin [$block findITerm $name]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+      utl::error FLW 780 "No net on the pin $name that the router named."
+    }
+    lappend reroute [$pin getNet]
+  }
+  close $stream
+}
+set cleared $reroute
+if {$::env(ECO_ROUTE_ALL)} {
+  set cleared {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend cleared $net
+    }
+  }
+}
 set wires 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+foreach net [lsort -unique $cleared] {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr wires
   }

@@ -140,9 +140,12 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb $(FLOW_KEYS)/route.key
 # run as a flow variant of their own, so that the first route stays as it was. The analysis
 # session extracts and writes a change list, and a second session plays it on the routed
 # database, where nothing has been extracted. With an empty change list the routed database
-# goes on as it is.
+# goes on as it is. The detailed route keeps every wire that the change list does not touch.
+# When it stops on a pin without an access point (DRT-1231), the pin's net loses its wire too
+# and the route runs again. The fourth try routes every signal net from the guides.
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/xdc/eco
+ECO_LOGS = $(FLOW_DIR)/logs/asap7/xdc/eco
 
 # The detailed route here runs flow/notch_edge.tcl too
 ECO_ROUTE_KEY = $(call flow_key,eco_route,eco_route.odb,route, \
@@ -159,10 +162,20 @@ $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/route.odb $(FLOW_KEYS)/eco_route.key
 	  ECO_INPUT=$(abspath $<) ECO_DIR=$(abspath $(FLOW_DIR))/eco
 	test -s $(FLOW_DIR)/eco/changes.tcl
 	if grep -q '^eco_' $(FLOW_DIR)/eco/changes.tcl; then \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_1_eco_apply \
-	    ECO_INPUT=$(abspath $<) ECO_DIR=$(abspath $(FLOW_DIR))/eco \
-	    ECO_OUTPUT=$(abspath $(ECO_RESULTS))/5_1_grt.odb && \
-	  $(ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  rm -f $(FLOW_DIR)/eco/no_access.txt; \
+	  for attempt in 1 2 3 4; do \
+	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_1_eco_apply \
+	      ECO_INPUT=$(abspath $<) ECO_DIR=$(abspath $(FLOW_DIR))/eco \
+	      ECO_OUTPUT=$(abspath $(ECO_RESULTS))/5_1_grt.odb ECO_ROUTE_ALL=$$((attempt == 4)) || exit 1; \
+	    $(ORFS_ECO) do-5_2_route && break; \
+	    cp $(ECO_LOGS)/5_2_route.log $(ECO_LOGS)/5_2_route_attempt$$attempt.log; \
+	    test $$attempt -lt 4 || exit 1; \
+	    sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+	      $(ECO_LOGS)/5_2_route.log > $(FLOW_DIR)/eco/no_access.new; \
+	    test -s $(FLOW_DIR)/eco/no_access.new || exit 1; \
+	    cat $(FLOW_DIR)/eco/no_access.new >> $(FLOW_DIR)/eco/no_access.txt; \
+	  done && \
+	  $(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  cp $(ECO_RESULTS)/5_route.odb $@; \
 	else \
 	  echo "eco_route: empty change list, the routed database goes on unchanged" && \
