@@ -481,11 +481,14 @@ the budgets and at the limits.
        -6.8 and -4.0 ps there, so misses of 0 to -10 ps would reach sign-off. Each non-empty
        change list also costs a full detailed route of 2 h 40 min.
      - Serious
-     - The swaps judge by updated timing (run 26). Routing only the changed nets is not in the
-       flow yet (run 24), so the margin is cut only as far as the delay cells allow with the
-       scan inputs and inputs still covered (15 ps, run 29), and the ECO repairs every miss that
-       the swaps cannot reach, with extraction equal to sign-off's.
-     - runs 24, 26 and 29; hold at FF in the release run
+     - The swaps judge by updated timing (run 26). The margin is cut only as far as the delay
+       cells allow with the scan inputs and inputs still covered (15 ps, run 29), and the ECO
+       repairs every miss that the swaps cannot reach, with extraction equal to sign-off's. Its
+       detailed route keeps every wire that the list does not touch, and takes out the net of
+       any pin that the router finds without access before it tries again (run 32). That route
+       takes about as long as a full one, but the untouched nets keep the parasitics that the
+       ECO judged.
+     - runs 24, 26, 29 and 32; hold at FF in the release run
    * - C3
      - The hold-buffer target leaves no room for the measured drift. Repair adds about 900
        buffers a picosecond of margin (3,615 at 10 ps in run 19, 13,317 with the 20 ps call in

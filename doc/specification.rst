@@ -241,25 +241,26 @@ but cannot delay a scan input driven straight from its neighbour or an input fed
 The ECO runs in two sessions. The first extracts the routed database, makes the changes and writes
 them as a change list. The second plays the list on the router's database, in which nothing has
 been extracted, because extraction rewrites the routed wires and the router would then start every
-net again. Every signal wire is then taken out and routed again from the guides, which takes about
-as long as the first detailed route: 2 h 40 min with run 15's tree, and 22 min 32 s on 12 threads for
-the first route of the designed tree (run 30), whose clock nets carry no double-spacing rule. An
+net again. Only the touched nets lose their wires, and the detailed route keeps every other wire,
+so every net that the ECO did not touch keeps the parasitics that it was judged with. In run 32 a
+list of 18 cells and 32 nets changed the wires of 20 of the 97,799 routed nets, and the routed
+result read exactly the slack that the ECO had estimated (hold +3.2 ps at FF, +14.3 ps at SS). An
 empty change list leaves the routed database as it is, and the flow goes on to the swaps.
+
+The router still visits every tile in its first two iterations however few nets are open, so a route
+that keeps the wires takes about 15 minutes on 6 threads, no less than a full route from the
+guides on 12 (22 min 32 s in run 30). Its first iteration also finds violations on kept wires
+away from the change, and it can stop on a pin of a kept net that it ripped up there (DRT-1231,
+runs 15 and 32). The flow then adds the pin to ``no_access.txt``, takes that net's wire out as
+well, and routes again. In run 32 the first try stopped after 15 minutes on one scan-enable pin
+40 um from the nearest change, and the second routed. The fourth try takes out every signal wire
+and routes from the guides. Run 24 also routed the open nets in groups, each in a copy of the
+database cut down to windows around their guides, but the merge found a new short on M2 and the
+largest group needed more than 20 GB, so that method is not used.
 
 Hold repair can leave an endpoint behind (RSZ-0064). In run 30 it left a scan input fed straight
 from ``scan_in[4]`` at -5.0 ps. The ECO therefore puts a delay cell (``HB4xp67``) of its own ahead
 of each endpoint that still misses, for up to three rounds.
-
-Routing only the nets that the list touches, with every other wire kept, is not yet part of the
-flow. The router walks every tile of the block in its first three iterations however few nets are
-open, and each tile reads and checks every shape in it, so in run 15 one such iteration cost 27
-minutes and 39 GB, 74% of a full route's first iteration. Run 24 routed the open nets in groups,
-each in a copy of the database cut down to windows around their guides, and merged the wires
-back. Five groups of 2 to 4 open nets routed in 1 to 23 minutes each below 8.2 GB, but the merge
-found a new short on M2 at one new buffer that the group's own check had not shown, and the
-largest group (134 open nets beside 18,255 kept ones) needed more than 20 GB. Until that is
-solved, the tree stage's hold margin (15 ps) and port aim (25 ps) keep the list short, and a
-non-empty list costs one more full detailed route.
 
 Modes
 -----

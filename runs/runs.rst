@@ -394,3 +394,15 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - mean insertion 470.0 ps at SS with extraction, skew 188.6 ps, clock-pin slew 44.6 ps at TT,
        port registers within 25.4 ps, 3,216 hold buffers; the ECO's repair left ``scan_in[4]`` at
        -5.0 ps (r30-trial-route.rst, r30-route.png)
+   * - 32
+     - 01d3c2d (``make eco`` on run 30's routed database, 6 threads)
+     - ECO change list of run 30 played and routed with every other wire kept, then the threshold
+       swaps
+     - +13.0
+     - 0.0
+     - +14.3 (SS), +3.2 (FF) routed, +8.1 (FF) after the swaps
+     - n/a
+     - 0 (router)
+     - 14,235
+     - first try stopped on DRT-1231 at an untouched pin, the retry without that net's wire routed
+       in 22 min 38 s; 20 of 97,799 routed nets changed (r32-eco-route.rst)
