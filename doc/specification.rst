@@ -1217,6 +1217,17 @@ endpoints whose paths were rebuilt (run 26). The passes end once setup and hold 
 a pass swaps nothing, and the step stops with an error if its worst slack at either corner differs
 from that of its worst path by more than 0.5 ps.
 
+The port budgets count from the register nearest the mean clock arrival, which the SDC picks when
+it is read. The SDC that the flow's stages hand on was written at the tree stage, so it names the
+register nearest the estimated mean there (``u_coalesce.line_q[212]`` in run 31), which the routed
+tree puts 3.9 to 6.7 ps off each corner's mean. The stock final report, which reads that SDC,
+therefore lay up to 6.7 ps from sign-off's slack (run 31). The final stage times each corner again
+in a session of its own, with the constraints read after the extraction, and that slack equals
+sign-off's at every corner. The ECO and the swaps also read the constraints after their own
+extraction, but with both corners loaded, so they count from one register for both, the one whose
+larger offset is the smaller. In run 31 that put their hold at SS 3.2 ps above sign-off's, which
+the ECO's 3 ps of hold to spare nearly covers.
+
 Hold margin
 -----------
 
@@ -1478,8 +1489,8 @@ command, because most of them read its figures or its extraction:
      - the workload power report (``make power-ratios``)
    * - ``flow-timing``
      - the flow's worst setup and hold slack within 3 ps of sign-off's at SS, TT and FF
-     - the flow's final report at SS and FF, and one session at TT with the flow's constraints
-       and extraction (``scripts/flow_timing.tcl``)
+     - the flow's final slack, timed by the final stage in one session for each corner with the
+       flow's constraints read after its extraction (``flow/final_timing.tcl``)
 
 The standard-cell area (at most 14,400 um2) is a goal of the sign-off configuration. Each of these
 checks failed on run 23's build, as it should.

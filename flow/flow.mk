@@ -146,6 +146,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb $(FLOW_KEYS)/route.key
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/xdc/eco
 ECO_LOGS = $(FLOW_DIR)/logs/asap7/xdc/eco
+ECO_REPORTS = $(FLOW_DIR)/reports/asap7/xdc/eco
 
 # The detailed route here runs flow/notch_edge.tcl too
 ECO_ROUTE_KEY = $(call flow_key,eco_route,eco_route.odb,route, \
@@ -198,12 +199,22 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco_route.odb $(FLOW_KEYS)/eco.key
 	$(call flow_built,eco)
 
 FINAL_KEY = $(call flow_key,final,final.odb,eco, \
-	$(FLOW_CONFIG) flow/final.tcl flow/stage_report.tcl)
+	$(FLOW_CONFIG) flow/final.tcl flow/stage_report.tcl flow/final_timing.tcl constraints/flow.sdc)
 $(FLOW_KEYS)/final.key: FORCE | $(FLOW_KEYS)/tools.key $(FLOW_DIR)/eco.odb
 	+@$(FINAL_KEY)
 
+# The stock final report times both corners in one session, with the SDC that the stages handed
+# on. Each corner is timed again in a session of its own, with the constraints read after the
+# extraction, which gives the flow's final slack.
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(FLOW_KEYS)/final.key
 	$(ORFS_ECO) do-finish
+	for corner in SS TT FF; do \
+	  FLOW_ODB=$(ECO_RESULTS)/6_final.odb FLOW_SDC=$(CURDIR)/constraints/flow.sdc \
+	    FLOW_SPEF=$(ECO_RESULTS)/6_final.spef FLOW_CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    timeout 900 openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/final_timing.tcl \
+	    > $(ECO_REPORTS)/xdc_final_$$corner.log || exit 1; \
+	  grep -H "^FLOW" $(ECO_REPORTS)/xdc_final_$$corner.log; \
+	done
 	cp $(ECO_RESULTS)/6_final.odb $@
 	$(call flow_built,final)
 

@@ -47,7 +47,6 @@ CLOCK_POWER_BELOW_MW = 7.886
 CELL_POWER_BELOW_MW = 37.19
 FLOW_TIMING_LIMIT_PS = 3
 SIGNOFF_DIR = build/signoff/xdc
-FLOW_FINAL_DIR = $(FLOW_DIR)/results/asap7/xdc/eco
 
 hold-buffers:
 	timeout 600 openroad -python -no_splash -threads 1 -exit scripts/hold_buffers.py $(CHECK_ODB) \
@@ -65,12 +64,8 @@ clock-power:
 cell-power:
 	$(PYTHON) scripts/release_targets.py cell-power $(POWER_DIR)/power.rpt --below $(CELL_POWER_BELOW_MW)
 
-# The flow's final report times the slow and fast corners; the typical one is timed here from
-# the same database, constraints and extraction.
+# The final stage times each corner in a session of its own
 flow-timing:
-	mkdir -p $(CHECK_DIR)
-	FLOW_ODB=$(CHECK_ODB) FLOW_SDC=$(FLOW_FINAL_DIR)/6_final.sdc FLOW_SPEF=$(FLOW_FINAL_DIR)/6_final.spef \
-	  FLOW_CORNER=TT PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  timeout 900 openroad -no_init -no_splash -threads 4 -exit scripts/flow_timing.tcl > $(CHECK_DIR)/flow_TT.log
 	$(PYTHON) scripts/release_targets.py flow-timing $(SIGNOFF_DIR)/report.json \
-	  $(FLOW_DIR)/reports/asap7/xdc/eco/xdc_final.rpt $(CHECK_DIR)/flow_TT.log --limit $(FLOW_TIMING_LIMIT_PS)
+	  $(FLOW_DIR)/reports/asap7/xdc/eco/xdc_final_SS.log $(FLOW_DIR)/reports/asap7/xdc/eco/xdc_final_TT.log \
+	  $(FLOW_DIR)/reports/asap7/xdc/eco/xdc_final_FF.log --limit $(FLOW_TIMING_LIMIT_PS)

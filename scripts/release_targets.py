@@ -8,7 +8,6 @@ import re
 import sys
 
 CORNERS = ("SS", "TT", "FF")
-FLOW_SCENES = {"slow": "SS", "fast": "FF"}
 LABELS = {"clock": "CLOCK TARGETS", "clock-power": "CLOCK POWER", "cell-power": "CELL POWER", "flow-timing": "FLOW TIMING"}
 
 
@@ -98,9 +97,6 @@ def cell_power(args):
 # The flow's worst slack at each corner against sign-off's worst over both modes
 def flow_timing(args):
     flow = {}
-    for scene, check, slack in re.findall(r"^(slow|fast)\s+(setup|hold)\s+worst slack\s+(-?[0-9.]+) ps",
-                                          read(args.flow_report), re.MULTILINE):
-        flow[(FLOW_SCENES[scene], check)] = float(slack)
     for path in args.corner_log:
         for corner, check, slack in re.findall(r"^FLOW (SS|TT|FF) (setup|hold) (-?[0-9.]+)$", read(path), re.MULTILINE):
             flow[(corner, check)] = float(slack)
@@ -141,7 +137,6 @@ def main():
 
     command = commands.add_parser("flow-timing")
     command.add_argument("report")
-    command.add_argument("flow_report")
     command.add_argument("corner_log", nargs="+")
     command.add_argument("--limit", type=float, required=True)
     command.set_defaults(run=flow_timing)

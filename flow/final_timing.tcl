@@ -1,6 +1,4 @@
-# Worst setup and hold slack of the flow's final database at one corner, with the flow's own
-# constraints and extraction. The flow's final report covers the slow and fast corners.
-# Environment: FLOW_ODB, FLOW_SDC, FLOW_SPEF, FLOW_CORNER (SS, TT or FF), PLATFORM_DIR
+# Worst setup and hold slack of the final database of xdc at one corner
 
 foreach name {FLOW_ODB FLOW_SDC FLOW_SPEF FLOW_CORNER PLATFORM_DIR} {
   if { ![info exists ::env($name)] } {
@@ -32,8 +30,16 @@ foreach library $libraries {
   read_liberty $library
 }
 
+# Constraints after the extraction
+# The SDC that the stages hand on names the register that lay nearest the mean arrival at the
+# tree stage, several picoseconds off the routed mean (run 31). Sourced here after the
+# extraction, the constraints count from the register nearest this corner's routed mean, as in
+# sign-off's timing. A load set by the SDC is timed only once the parasitics are read again.
 read_db $::env(FLOW_ODB)
-read_sdc $::env(FLOW_SDC)
+read_spef $::env(FLOW_SPEF)
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 read_spef $::env(FLOW_SPEF)
 
 puts [format "FLOW %s setup %.1f" $corner [expr { [sta::worst_slack_cmd max] * 1e12 }]]
