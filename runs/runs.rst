@@ -394,6 +394,18 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - mean insertion 470.0 ps at SS with extraction, skew 188.6 ps, clock-pin slew 44.6 ps at TT,
        port registers within 25.4 ps, 3,216 hold buffers; the ECO's repair left ``scan_in[4]`` at
        -5.0 ps (r30-trial-route.rst, r30-route.png)
+   * - 31
+     - 3593772 (clean clone, empty build, 8 threads)
+     - ``make signoff SIGNOFF_ARGS=--record``: full flow, ECO routed from the guides, sign-off
+     - +7.9
+     - 0.0
+     - +10.2 (SS), +8.1 (FF)
+     - 0
+     - 0
+     - 14,235
+     - SIGNOFF FAIL on a stale pending row; flow-timing failed, the stock final report counting
+       from the tree stage's reference register; every release 1.1 target met
+       (r31-make-signoff.rst)
    * - 32
      - 01d3c2d (``make eco`` on run 30's routed database, 6 threads)
      - ECO change list of run 30 played and routed with every other wire kept, then the threshold
