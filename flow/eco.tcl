@@ -86,9 +86,18 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_cou
     incr unswappable
   }
 }
-utl::info FLW 757 [format "ECO: setup %.1f ps, hold %.1f ps, %d hold misses at scan inputs or inputs before repair." \
-                     $setup_wns $hold_wns $unswappable]
-if {$setup_wns < -15.0 || $hold_wns < -10.0 || $unswappable > 0} {
+
+# Slew and capacitance at the slow corner, where the flow repairs them. A net that the ECO does
+# not touch can still pass the limit once its neighbours are routed again beside it (run 33:
+# in_data[58] from 297 to 331 ps), which the next round of this ECO sees and repairs.
+set drv_report $eco_dir/drv.rpt
+report_check_types -scenes slow -max_slew -max_capacitance -violators > $drv_report
+set stream [open $drv_report]
+set drv [regexp -all {VIOLATED} [read $stream]]
+close $stream
+utl::info FLW 757 [format "ECO: setup %.1f ps, hold %.1f ps, %d hold misses at scan inputs or inputs, %d slew or capacitance misses at SS before repair." \
+                     $setup_wns $hold_wns $unswappable $drv]
+if {$setup_wns < -15.0 || $hold_wns < -10.0 || $unswappable > 0 || $drv > 0} {
   set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 2 -skip_last_gasp

@@ -139,10 +139,12 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb $(FLOW_KEYS)/route.key
 # ECO on the router's database, then detailed route and fill of its result. These stages
 # run as a flow variant of their own, so that the first route stays as it was. The analysis
 # session extracts and writes a change list, and a second session plays it on the routed
-# database, where nothing has been extracted. With an empty change list the routed database
-# goes on as it is. The detailed route keeps every wire that the change list does not touch.
-# When it stops on a pin without an access point (DRT-1231), the pin's net loses its wire too
-# and the route runs again. The fourth try routes every signal net from the guides.
+# database, where nothing has been extracted. The detailed route keeps every wire that the
+# change list does not touch. When it stops on a pin without an access point (DRT-1231), the
+# pin's net loses its wire too and the route runs again, and the fourth try routes every signal
+# net from the guides. The rerouted nets can push an untouched neighbour past a limit, so the
+# analysis runs again on each routed result, for up to three routed rounds. An empty change
+# list leaves the database as it is.
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/xdc/eco
 ECO_LOGS = $(FLOW_DIR)/logs/asap7/xdc/eco
@@ -158,31 +160,34 @@ $(FLOW_KEYS)/eco_route.key: FORCE | $(FLOW_KEYS)/tools.key $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/route.odb $(FLOW_KEYS)/eco_route.key
 	mkdir -p $(ECO_RESULTS)
 	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	rm -f $(FLOW_DIR)/eco/changes.tcl
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_1_eco \
-	  ECO_INPUT=$(abspath $<) ECO_DIR=$(abspath $(FLOW_DIR))/eco
-	test -s $(FLOW_DIR)/eco/changes.tcl
-	if grep -q '^eco_' $(FLOW_DIR)/eco/changes.tcl; then \
-	  rm -f $(FLOW_DIR)/eco/no_access.txt; \
+	input=$(abspath $<); \
+	for round in 1 2 3 4; do \
+	  rm -f $(FLOW_DIR)/eco/changes.tcl $(FLOW_DIR)/eco/no_access.txt; \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_1_eco_round$$round \
+	    ECO_INPUT=$$input ECO_DIR=$(abspath $(FLOW_DIR))/eco || exit 1; \
+	  test -s $(FLOW_DIR)/eco/changes.tcl || exit 1; \
+	  grep -q '^eco_' $(FLOW_DIR)/eco/changes.tcl || break; \
+	  test $$round -lt 4 || { echo "eco_route: changes still listed after three rounds"; exit 1; }; \
 	  for attempt in 1 2 3 4; do \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_1_eco_apply \
-	      ECO_INPUT=$(abspath $<) ECO_DIR=$(abspath $(FLOW_DIR))/eco \
+	      ECO_INPUT=$$input ECO_DIR=$(abspath $(FLOW_DIR))/eco \
 	      ECO_OUTPUT=$(abspath $(ECO_RESULTS))/5_1_grt.odb ECO_ROUTE_ALL=$$((attempt == 4)) || exit 1; \
 	    $(ORFS_ECO) do-5_2_route && break; \
-	    cp $(ECO_LOGS)/5_2_route.log $(ECO_LOGS)/5_2_route_attempt$$attempt.log; \
+	    cp $(ECO_LOGS)/5_2_route.log $(ECO_LOGS)/5_2_route_round$${round}_attempt$$attempt.log; \
 	    test $$attempt -lt 4 || exit 1; \
 	    sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
 	      $(ECO_LOGS)/5_2_route.log > $(FLOW_DIR)/eco/no_access.new; \
 	    test -s $(FLOW_DIR)/eco/no_access.new || exit 1; \
 	    cat $(FLOW_DIR)/eco/no_access.new >> $(FLOW_DIR)/eco/no_access.txt; \
-	  done && \
-	  $(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc && \
-	  cp $(ECO_RESULTS)/5_route.odb $@; \
-	else \
-	  echo "eco_route: empty change list, the routed database goes on unchanged" && \
-	  cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
-	  cp $< $@; \
-	fi
+	  done; \
+	  $(ORFS_ECO) do-5_3_fillcell do-5_route do-5_route.sdc || exit 1; \
+	  cp $(ECO_LOGS)/5_2_route.log $(ECO_LOGS)/5_2_route_round$$round.log; \
+	  cp $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_round$$round.odb; \
+	  input=$(abspath $(ECO_RESULTS))/5_route_round$$round.odb; \
+	done; \
+	echo "eco_route: routed database after the ECO is $$input"; \
+	cp $$input $@; \
+	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	$(call flow_built,eco_route)
 
 # Threshold swaps for slew, setup and hold on the routed result; finishing starts from it
