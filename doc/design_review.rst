@@ -448,6 +448,26 @@ last column names the check that now covers it.
        budgets as sign-off has them. With the margin taken out of run 23's SDC, the final
        report's slack equals sign-off's at SS and FF for hold (run 23b).
      - ``make flow-timing`` (fails on run 23: hold 10.4 ps apart at FF, 6.7 ps at TT)
+   * - I14
+     - The SDC that the stages hand on names the register that lay nearest the mean arrival at
+       the tree stage. The designed tree moves it 3.9 to 6.7 ps off each corner's routed mean,
+       so the stock final report of run 31 read hold at SS 3.9 ps and setup at TT 6.7 ps away
+       from sign-off.
+     - Major
+     - The final stage times each corner in a session of its own with the constraints read after
+       the extraction, which gives sign-off's slack exactly (run 31's database). The ECO and the
+       swaps, with both corners in one session, still count from one register for both (3.2 ps
+       at SS in run 31).
+     - ``make flow-timing`` (fails on run 31, passes on the per-corner sessions)
+   * - I15
+     - The ECO's route keeps every untouched wire, but the rerouted nets run beside untouched
+       ones. In run 33's first round ``in_data[58]`` gained 2.6 fF from its new neighbours and
+       its input buffer saw 331 ps of slew at SS against 320 ps, which the ECO, judging the
+       untouched net by its old wire, had read as 297 ps.
+     - Major
+     - Slew and capacitance misses at SS trigger the ECO's repair, and the analysis runs again on
+       each routed result, for up to three routed rounds.
+     - sign-off's electrical check (fails on run 33's first round); run 33
 
 Release 1.1 review
 ==================

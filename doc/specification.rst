@@ -234,8 +234,9 @@ the threshold swaps took that miss to +4.6 ps (run 19c).
 The ECO on the routed database (``flow/eco.tcl``) measures again with extracted parasitics, which
 equal sign-off's (run 24). It moves the tree in the same way where a port register lies beyond
 40 ps at SS or FF, aiming at 30 ps. It repairs slew, setup and hold where hold misses at a scan
-input or at an input fed from its port, where hold misses by more than 10 ps, or where setup misses
-by more than 15 ps, with 2 ps of setup and 3 ps of hold to spare and the kit's hold delay cells.
+input or at an input fed from its port, where hold misses by more than 10 ps, where setup misses
+by more than 15 ps, or where a slew or capacitance limit is missed at SS, with 2 ps of setup and 3
+ps of hold to spare and the kit's hold delay cells.
 Smaller misses are left to the threshold swaps that follow (see Timing), which keep the routing
 but cannot delay a scan input driven straight from its neighbour or an input fed from its port.
 The ECO runs in two sessions. The first extracts the routed database, makes the changes and writes
@@ -246,6 +247,13 @@ so every net that the ECO did not touch keeps the parasitics that it was judged 
 list of 18 cells and 32 nets changed the wires of 20 of the 97,799 routed nets, and the routed
 result read exactly the slack that the ECO had estimated (hold +3.2 ps at FF, +14.3 ps at SS). An
 empty change list leaves the routed database as it is, and the flow goes on to the swaps.
+
+A rerouted net can still change an untouched neighbour through its coupling. In run 33 the first
+round's reroute of the ``in_data`` nets beside ``in_data[58]`` added 2.6 fF to that net, and its
+input buffer saw 331 ps of slew at SS where the ECO had read 297 ps. The analysis therefore runs
+again on each routed result, and slew or capacitance misses at SS start a repair of their own.
+The flow allows three routed rounds and stops with an error if a fourth analysis still finds
+something to change.
 
 The router still visits every tile in its first two iterations however few nets are open, so a route
 that keeps the wires takes about 15 minutes on 6 threads, no less than a full route from the

@@ -154,7 +154,7 @@ floorplan and scan targets with `scripts/check_layout.py`.
 | `make engine-test`, `frontend-test`, `backend-test` | unit benches |
 | `make model` | the two Murphi models (needs Debian's `rumur`; not run in CI) |
 | `make cases` | regenerates `tests/cases` from the Python reference model |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, each saving its database in `build/flow/`; `eco` is the scripted ECO on the routed database (`flow/eco.tcl` writes a change list, and if it is not empty `flow/eco_apply.tcl` plays it on the router's database and the flow routes again; then `flow/eco_swap.tcl`), and `final` finishes its result |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | the flow stages, each saving its database in `build/flow/`; `eco` is the scripted ECO on the routed database (`flow/eco.tcl` writes a change list, and if it is not empty `flow/eco_apply.tcl` plays it on the router's database and the flow routes the touched nets with every other wire kept; then `flow/eco_swap.tcl`), and `final` finishes its result and times each corner in a session of its own (`flow/final_timing.tcl`) |
 | `make adopt-keys` | records the stage keys for a `build/flow/` whose databases are trusted as built from the current inputs (each stage reruns only when the content of its inputs changes) |
 | `scripts/clock_tree.sh DATABASE [SPEF_SS SPEF_TT SPEF_FF]` | insertion delay, skew, clock-pin slew and port registers against the mean at SS, TT and FF, and the latency of each gate level |
 | `make ir`, `make power-sources` | early static IR at placement, and sign-off's bump feed points |
