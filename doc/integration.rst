@@ -9,9 +9,9 @@ are in um in the block's frame, with the origin at the lower left corner of the 
 block in orientation R0.
 
 The physical figures below are read from run 14's final database, and runs 15, 21 and 23 build
-the same outline, pins and grid. The timing, power and view figures are those of run 23, the
-release run: ``make signoff`` from a clean checkout of commit 001f69d, then ``signoff run
---release`` and ``make handoff`` on the same build, with SIGNOFF PASS.
+the same outline, pins and grid. The timing, power and view figures are those of run 33, the
+release 1.1 run: ``make signoff`` with an empty build folder, then ``signoff run --release`` and
+``make handoff`` on the same build, with SIGNOFF PASS.
 
 Outline
 =======
@@ -331,12 +331,9 @@ Behind the mux the block has its tree, with clock gates at block, engine and reg
 level. The chip sees only the ``clk`` pin. From release 1.1 the upper levels are built by script:
 a trunk of four buffer levels from the block gate to 61 taps, with the six engine gates at the tap
 level, two buffer branches for the ingress gate and the ungated registers, and the flow's tree
-builder under each tap and gate (see the specification, section Clock tree). On run 23's placement
-this tree gives a mean insertion delay of 481.4 ps at SS with estimated parasitics, against 706.1
-ps for run 23's tree with the same estimate (runs 25 and 28). The figures below are release 1.0's
-and are replaced by those of the release 1.1 run once it has passed sign-off. Run 23's final tree,
+builder under each tap and gate (see the specification, section Clock tree). Run 33's final tree,
 measured with sign-off's extracted parasitics at the register and SRAM clock pins
-(``scripts/clock_tree.sh``), gives these figures:
+(``scripts/clock_tree.sh``), gives these figures (release 1.0's tree had 675.8 ps at SS):
 
 .. list-table::
    :header-rows: 1
@@ -347,17 +344,17 @@ measured with sign-off's extracted parasitics at the register and SRAM clock pin
      - Skew (ps)
      - Worst clock-pin slew (ps)
    * - SS
-     - 675.8
-     - 142.5
-     - 50.3
+     - 470.0
+     - 188.6
+     - 50.0
    * - TT
-     - 500.2
-     - 108.4
-     - 41.8
+     - 346.2
+     - 146.1
+     - 44.6
    * - FF
-     - 401.0
-     - 99.1
-     - 38.6
+     - 276.3
+     - 122.3
+     - 42.9
 
 Sign-off allows 60 ps of clock-pin slew at TT. ``clk`` was timed with a ``BUFx2_ASAP7_75t_R`` cell
 driving the pin, like the other inputs.
@@ -366,7 +363,7 @@ The port budgets count from the mean arrival of ``clk`` at the block's registers
 the early and the late arrival, at each corner. The chip tree must therefore bring ``clk`` to the
 pin one mean insertion delay ahead of the clock at the registers of the FEC decoder and the packet
 buffer that exchange data with the block. For example, at SS the edge must reach the ``clk`` pin
-675.8 ps before it reaches those registers (run 23). The FEC decoder then has the 400 ps budget of
+470.0 ps before it reaches those registers (run 33). The FEC decoder then has the 400 ps budget of
 ``in_data`` from its clock edge to the pin.
 
 The registers at the ports must lie within 50 ps (5% of the period) of that mean at each corner,
@@ -374,8 +371,8 @@ which sign-off checks. The first flops of the scan chains count as port register
 ``scan_in`` has a budget in functional mode. The flow balances these registers at the clock tree
 stage, as soon as the constraints count from the built tree, and the ECO on the routed database
 measures them again with extracted parasitics (see the specification, section Clock tree). The
-figures of the final layout come from the sign-off run: in run 23 the worst port register lies
-42.5 ps from the mean at SS, 30.7 ps at TT and 24.0 ps at FF, and none of the 486 beyond 50 ps.
+figures of the final layout come from the sign-off run: in run 33 the worst port register lies
+24.0 ps from the mean at SS, 23.9 ps at TT and 25.4 ps at FF, and none of the 486 beyond 50 ps.
 
 Port timing
 ===========
@@ -447,12 +444,12 @@ the insertion delay, with the inputs driven ideally and no source latency. ``tes
 by itself. One that does not must be given the mean insertion delay above as a clock latency on the
 pin.
 
-Run 23's views give these arcs for each port group (``scripts/liberty_ports.py`` on
+Run 33's views give these arcs for each port group (``scripts/liberty_ports.py`` on
 ``build/handoff``; worst over the group's pins and both edges, with the outputs at the budgets'
-loads). A setup of -251.3 ps on ``in_*`` at SS means that data may reach the pin up to 1,251.3 ps
+loads). A setup of -0.3 ps on ``in_*`` at SS means that data may reach the pin up to 1,000.3 ps
 after the clock edge at the ``clk`` pin, which the 400 ps budget from the registers' mean arrival
-(675.8 ps after that edge) meets with room for the clock uncertainty; the hold of 523.2 ps lies
-below the 675.8 ps at which the FEC decoder's next data can change.
+(470.0 ps after that edge) meets with room for the clock uncertainty; the hold of 381.7 ps lies
+below the 470.0 ps at which the FEC decoder's next data can change.
 
 .. list-table::
    :header-rows: 1
@@ -464,44 +461,44 @@ below the 675.8 ps at which the FEC decoder's next data can change.
      - FF
    * - ``clk``
      - clock tree path, min / max
-     - 575.3 / 819.5
-     - 426.7 / 595.9
-     - 341.9 / 484.4
+     - 340.5 / 597.7
+     - 250.7 / 435.6
+     - 200.0 / 347.2
    * - in_* (data, valid)
      - setup / hold, worst
-     - -251.3 / 523.2
-     - -206.5 / 396.0
-     - -180.8 / 324.1
+     - -0.3 / 381.7
+     - -14.9 / 273.4
+     - -23.1 / 216.4
    * - ``out_ready``
      - setup / hold, worst
-     - -394.1 / 471.1
-     - -307.5 / 365.2
-     - -251.4 / 312.0
+     - -127.0 / 287.7
+     - -108.2 / 225.6
+     - -98.2 / 193.5
    * - ``rst_n``
      - setup / hold, worst
-     - -408.2 / 497.9
-     - -326.7 / 378.2
-     - -280.2 / 314.8
+     - -302.4 / 367.9
+     - -225.6 / 264.7
+     - -179.2 / 206.6
    * - ``scan_in``
      - setup / hold, worst
-     - -383.2 / 506.6
-     - -304.2 / 382.9
-     - -257.5 / 316.9
+     - -156.4 / 387.5
+     - -136.7 / 279.0
+     - -125.3 / 217.2
    * - ``in_ready``
      - clk to output at 5 fF, min / max
-     - 925.6 / 928.4
-     - 673.1 / 673.1
-     - 529.1 / 529.7
+     - 697.5 / 698.9
+     - 495.1 / 495.8
+     - 377.0 / 377.5
    * - out_* (data, valid)
      - clk to output at 10 fF, min / max
-     - 850.2 / 975.5
-     - 619.6 / 709.1
-     - 487.8 / 556.7
+     - 603.6 / 777.6
+     - 439.6 / 553.7
+     - 345.3 / 424.1
    * - ``scan_out``
      - clk to output at 5 fF, min / max
-     - 810.1 / 926.1
-     - 601.0 / 676.8
-     - 481.9 / 539.3
+     - 609.8 / 729.4
+     - 455.7 / 522.6
+     - 364.4 / 409.5
 
 The neighbours must meet the following:
 
@@ -612,7 +609,7 @@ Power
 =====
 
 Power is taken at the typical corner with extracted parasitics, with the activity of each testbench
-workload from a simulation of the routed netlist. Run 23 gives these figures for the standard cells:
+workload from a simulation of the routed netlist. Run 33 gives these figures for the standard cells:
 
 .. list-table::
    :header-rows: 1
@@ -624,25 +621,25 @@ workload from a simulation of the routed netlist. Run 23 gives these figures for
      - Share of full load
    * - idle
      - Link up, ``in_valid`` low for at least 2,000 cycles after configuration
-     - 0.43
-     - 1.1%
+     - 0.20
+     - 0.6%
    * - quarter_load
      - 25% of the line rate, fragments of 1 to 480 bytes over 64 ports
-     - 10.36
-     - 27.9%
+     - 9.86
+     - 27.6%
    * - full_load
      - 49.77 Gb/s of 48-byte fragments on alternating ports
-     - 37.19
+     - 35.74
      - 100%
 
 The SRAMs have no real power model, only placeholder tables in their Liberty views. We count 5 mW
 for each 256x128 or 64x256 macro and 3 mW for each 256x64 macro, which gives 6 x 5 + 5 + 2 x 3 =
-41 mW for the nine. A block at full load then draws 37.19 + 41 = 78.19 mW, and eight blocks 626 mW.
-Both are estimates. Sign-off's power check of run 23 counts the SRAMs from their placeholder Liberty
-tables and the estimates together, at 66.4 mW, and reads 103.6 mW at full load (829 mW for eight
-blocks), of which the clock tree takes 7.89 mW. Its IR figures below rest on that power.
+41 mW for the nine. A block at full load then draws 35.74 + 41 = 76.74 mW, and eight blocks 614 mW.
+Both are estimates. Sign-off's power check of run 33 counts the SRAMs from their placeholder Liberty
+tables and the estimates together, at 66.4 mW, and reads 102.2 mW at full load (817 mW for eight
+blocks), of which the clock tree takes 7.13 mW. Its IR figures below rest on that power.
 
-The SRAM figures do not depend on activity. No SRAM is enabled in the idle run (run 23), so at idle
+The SRAM figures do not depend on activity. No SRAM is enabled in the idle run (run 33), so at idle
 they draw only leakage, for which there is no real model either. At idle the block gate stops the
 block clock one cycle after the last handshake, and most of what remains is the part of the tree
 above that gate, which keeps toggling while ``clk`` runs. Run 8, with ideal clocks at placement, had
@@ -654,15 +651,15 @@ Static IR drop at full-load power, against the limit of 2.4%:
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Analysis (run 23)
+   * - Analysis (run 33)
      - VDD
      - VSS
    * - Sign-off's IR check
      - 1.81%
      - 1.68%
    * - The project's full-load IR map
-     - 1.17%
-     - 1.13%
+     - 1.16%
+     - 1.14%
 
 Both rest on the SRAM power estimates and are estimates.
 
@@ -673,7 +670,7 @@ Hand-off views
 runs after ``make signoff``, because each Liberty view is timed with sign-off's extraction of its
 own corner. Each corner and mode is written in an openroad session of its own with only that
 corner's cell libraries loaded. The SRAMs have the same typical view in all three corners.
-The release set is run 23's, built by ``make handoff`` on that run's final database; it is not
+The release set is run 33's, built by ``make handoff`` on that run's final database; it is not
 committed. Its three SPEF files are equal, since one set of RC rules serves every corner.
 
 .. list-table::
@@ -732,9 +729,8 @@ committed. Its three SPEF files are equal, since one set of RC rules serves ever
 Known limits and estimates
 ==========================
 
-* The mean insertion delay is 675.8 ps at SS, against an aim of about 450 ps. A tree designed by
-  level reached 522 ps in a prototype (run 18), which is not part of the flow.
-* The worst port register lies 42.5 ps from the mean arrival at SS, against the limit of 50 ps.
+* The tree's skew is 188.6 ps at SS. The port registers lie within 25.4 ps of the mean, and the
+  port budgets count from it.
 * The clock mux is not glitch-free.
 * The bump array is an assumption of these notes, and the grid and the IR figures depend on it.
 * Power and IR drop rest on SRAM power estimates (41 mW in our figures, 66.4 mW in sign-off's)

@@ -1501,4 +1501,5 @@ command, because most of them read its figures or its extraction:
        flow's constraints read after its extraction (``flow/final_timing.tcl``)
 
 The standard-cell area (at most 14,400 um2) is a goal of the sign-off configuration. Each of these
-checks failed on run 23's build, as it should.
+checks failed on run 23's build, as it should. The flow-timing check in its present form also failed on run 31's stock final report
+and on a per-corner log edited to lie 5.0 ps from sign-off.

@@ -418,3 +418,15 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - 14,235
      - first try stopped on DRT-1231 at an untouched pin, the retry without that net's wire routed
        in 22 min 38 s; 20 of 97,799 routed nets changed (r32-eco-route.rst)
+   * - 33
+     - 01d3c2d to the route, 3955633 from the ECO (clean clone, empty build, 8 threads)
+     - ``make signoff SIGNOFF_ARGS=--record``, ``signoff run --release`` and ``make handoff``:
+       release 1.1
+     - +13.0
+     - 0.0
+     - +10.6 (SS), +8.1 (FF)
+     - 0
+     - 0
+     - 14,235
+     - SIGNOFF PASS with every own check and release 1.1 target; ECO in two routed rounds with
+       every untouched wire kept (r33-release.rst, r33-final.png, r33-tree.png)

@@ -6,130 +6,101 @@ decrypts the payload with AES-128 counter-mode keystream from six iterative engi
 plaintext into 256-bit lines for the packet buffer. It is one flat level, `xdc`, in ASAP7 at
 1.0 GHz, with nine SRAMs.
 
-<img src="runs/r23-final.png" alt="Run 23, final layout" width="420">
+<img src="runs/r33-final.png" alt="Run 33, final layout" width="420">
 
-The picture is the final layout of run 23, the release run: engines in orange, front end in blue,
-dispatcher in light blue, payload queue, collector and aligner in green, coalescer in purple,
+The picture is the final layout of run 33, the release 1.1 run: engines in orange, front end in
+blue, dispatcher in light blue, payload queue, collector and aligner in green, coalescer in purple,
 output FIFO in red, SRAMs dark grey, and the notch for the FEC decoder in black. Clock, scan,
 repair and fill cells are light grey.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is signed off and builds from commit 001f69d. Run 23 ran `make signoff` from a clean checkout of commit 001f69d with
-an empty build folder (4 h 25 min on 8 threads) and gave **SIGNOFF PASS**, with every project
-check passing beside it; `signoff run signoff/xdc.toml --release` on the same build then gave
-**SIGNOFF PASS** under the release bars, with nothing open (`signoff/pending` was empty, and there was
-no `tb/pending`). The release commit is 001f69d. Later commits belong to release 1.1 (below), which
-is not signed off yet.
+Release 1.1 is signed off at commit 3955633. Run 33 ran `make signoff SIGNOFF_ARGS=--record
+THREADS=8` in a clean clone with an empty build folder and gave **SIGNOFF PASS**, with every project
+check passing beside it, the release 1.1 targets included; `signoff run signoff/xdc.toml --release`
+on the same build then gave **SIGNOFF PASS** under the release bars, with `signoff/pending` empty.
+The clone moved forward twice while its build went on (from 01d3c2d to 93007ad and 3955633), each
+time before the first stage whose inputs the new commit changes, so that every stage ran from a
+commit whose inputs for it equal the release commit's (`runs/r33-release.rst`). Each figure below is
+from run 33.
 
-Each figure below is from run 23 (`runs/r23-release.rst`): `make signoff` from a clean checkout of
-commit 001f69d with an empty build folder, then `signoff run signoff/xdc.toml --release` on the
-same build.
+| Target (specification) | Limit | Measured | Met |
+|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | setup +13.0 / +139.5 / +208.2 ps at SS / TT / FF in func, +4,438 / +4,595 / +4,683 ps in shift; hold +10.9 / +13.1 / +8.1 ps in func and +10.6 / +12.9 / +8.1 ps in shift at SS / TT / FF | yes |
+| Clock tree | clock-pin slew at most 60 ps at TT (ASAP7) | 44.6 ps at TT (50.0 SS, 42.9 FF); mean insertion delay 470.0 / 346.2 / 276.3 ps, skew 188.6 / 146.1 / 122.3 ps at SS / TT / FF | yes |
+| Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by sign-off (sdc, constrained); every port register within 50 ps of the mean arrival, worst 24.0 / 23.9 / 25.4 ps at SS / TT / FF | yes |
+| Starting utilization | 52% | 51.9% of the 48,187 um2 core L at the floorplan (layout check); routed standard cells 14,235.5 um2, macros 11,387 um2 | yes |
+| SLVT share | at most 32% of cells | 0.09% of standard cells | yes |
+| Flops behind clock gates | at least 92% | 99.97% | yes |
+| Idle and quarter-load power | 15% and 40% of full load | 0.6% and 27.6% of full load, standard cells with the routed netlist's activity and extracted parasitics at TT (idle 0.20 mW, quarter 9.86 mW, full 35.74 mW) | yes |
+| SRAM enables in the idle run | none | none in the idle window of the routed netlist | yes |
+| Static IR drop at full load | 2.4% (3% at 1.25 times the power) | sign-off's ir check 1.81% VDD, 1.68% VSS at 102.2 mW (estimate); own full-load map 1.16% VDD, 1.14% VSS | yes |
+| Fragment in to line out | 32 cycles | 30 cycles (`FIGURE latency_cycles`, RTL and gate-level bench in sign-off) | yes |
+| Throughput, 48-byte fragments | 49.77 Gb/s | 52.30 Gb/s (`FIGURE saturation_gbps`) | yes |
+| Outline | at most 61,300 um2 (lock goal) | 61,299.3 um2: an L of 276.534 x 221.670 um with a 137.214 x 87.750 um notch | yes |
+| Size | about 50,000 instances, ceiling 100,000 | sign-off's size check passes; 96,572 routed standard cells, of which 3,223 are hold buffers | yes |
 
-| Target (specification) | Limit | Measured | Met | Run, commit |
+The release 1.1 targets, against release 1.0:
+
+| Figure | Release 1.0 (run 23, 001f69d) | Release 1.1 (run 33) | Target | Check |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | setup +7.7 / +165.9 / +224.4 ps at SS / TT / FF in func, +4,460 / +4,613 / +4,703 ps in shift; hold +30.7 / +17.8 / +8.6 ps at SS / TT / FF in both modes | yes | run 23, 001f69d |
-| Clock tree | clock-pin slew at most 60 ps at TT (ASAP7) | 41.8 ps at TT (50.3 SS, 38.6 FF); mean insertion delay 675.8 / 500.2 / 401.0 ps, skew 142.5 / 108.4 / 99.1 ps at SS / TT / FF | yes | run 23, 001f69d |
-| Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by sign-off (sdc, constrained); all 486 port registers within 50 ps of the mean arrival, worst 42.5 / 30.7 / 24.0 ps at SS / TT / FF | yes | run 23, 001f69d |
-| Starting utilization | 52% | 51.9% of the 48,187 um2 core L at the floorplan (layout check); routed standard cells 14,982 um2, macros 11,387 um2 | yes | run 23, 001f69d |
-| SLVT share | at most 32% of cells | 0.65% of standard cells | yes | run 23, 001f69d |
-| Flops behind clock gates | at least 92% | 99.97% (14,413 of 14,418) | yes | run 23, 001f69d |
-| Idle and quarter-load power | 15% and 40% of full load | 1.1% and 27.9% of full load, standard cells with the routed netlist's activity and extracted parasitics at TT (idle 0.43 mW, quarter 10.36 mW, full 37.19 mW) | yes | run 23, 001f69d |
-| SRAM enables in the idle run | none | none in the idle window of the routed netlist | yes | run 23, 001f69d |
-| Static IR drop at full load | 2.4% (3% at 1.25 times the power) | sign-off's ir check 1.81% VDD, 1.68% VSS at 103.6 mW (estimate); own full-load map 1.17% VDD, 1.13% VSS | yes | run 23, 001f69d |
-| Fragment in to line out | 32 cycles | 30 cycles (`FIGURE latency_cycles`, RTL and gate-level bench in sign-off) | yes | run 23, 001f69d |
-| Throughput, 48-byte fragments | 49.77 Gb/s | 52.30 Gb/s (`FIGURE saturation_gbps`) | yes | run 23, 001f69d |
-| Outline | at most 61,300 um2 (lock goal) | 61,299.3 um2: an L of 276.534 x 221.670 um with a 137.214 x 87.750 um notch | yes | run 23, 001f69d |
-| Size | about 50,000 instances, ceiling 100,000 | sign-off's size check passes; 107,793 routed standard cells, of which 13,324 are hold buffers | yes | run 23, 001f69d |
+| Hold buffers in the routed database | 13,324 (8,812 scan, 4,512 functional) | 3,223 (1,529 scan, 1,694 functional) | at most 5,000 | `make hold-buffers` |
+| Mean insertion delay at SS, register and SRAM clock pins | 675.8 ps | 470.0 ps | at most 550 ps | `make clock-targets` |
+| Worst port register from the mean at SS | 42.5 ps | 24.0 ps | at most 40 ps | `make clock-targets` |
+| Clock-tree power at full load, sign-off's power check | 7.886 mW | 7.127 mW | below 7.886 mW | `make clock-power` |
+| Standard-cell power at full load, workload check | 37.19 mW | 35.74 mW | below 37.19 mW | `make cell-power` |
+| Standard-cell area, sign-off's `cell_area_um2` | 14,982.1 um2 | 14,235.5 um2 | at most 14,400 um2 | goal in `signoff/xdc.toml` |
+| Flow's worst setup and hold slack against sign-off's, each corner | hold 10.4 ps apart at FF | 0.0 ps at every corner: setup +13.0 / +139.5 / +208.2 ps and hold +10.6 / +12.9 / +8.1 ps at SS / TT / FF in both | within 3 ps | `make flow-timing` |
 
 The IR and power figures are estimates: the SRAMs have no power model and are counted at the
 specification's 5 and 3 mW, and their timing views are typical-only, derated by 10% at every
 corner.
 
-Closed by runs 22 and 23:
+What release 1.1 changed (runs 23b to 33; the specification has the derivations):
 
-- The clock-pin slew at TT, 62.5 ps in run 21, is 41.8 ps: the tree stage moves each leaf clock
-  buffer that stands more than 10 um from its loads onto their centroid (45 of 602).
-- Global route repairs hold where at most 100 endpoints lie within 5 ps of a miss (12 endpoints,
-  7 buffers in run 23), so that the moved leaves' longer input wires reach detailed routing
-  without a hold miss.
-- `make signoff` runs from a clean checkout of one commit in one detailed route, and the release
-  run and the hand-off views follow on the same build.
-
-## Release 1.1, under way
-
-Release 1.1 recovers clock and hold margin and area without giving up any target of release 1.0.
-The RTL stays frozen, and `tb/` and `tests/cases/` equal the locked copies. Its targets are checked
-by `make signoff` (the project's own checks below, and a goal on `cell_area_um2` in
-`signoff/xdc.toml`), and each miss stands in `signoff/pending` with its figure. No release 1.1 build
-has passed through the whole flow yet, so the measured figures are release 1.0's, and the trials
-below stop at detailed route.
-
-| Figure | Release 1.0 (run 23, 001f69d, final, sign-off) | Release 1.1 flow (run 30, 1a1cf86 flow on run 23's placement, routed, before the ECO, not signed off) | Release 1.1 target | Check |
-|---|---|---|---|---|
-| Hold buffers in the routed database | 13,324 (8,812 on scan paths, 4,512 functional) | 3,216 (1,528 scan, 1,688 functional) | at most 5,000 | `make hold-buffers` |
-| Mean insertion delay at SS, register and SRAM clock pins | 675.8 ps | 470.0 ps (extracted) | at most 550 ps | `make clock-targets` |
-| Worst port register from the mean at SS | 42.5 ps | 24.0 ps (extracted) | at most 40 ps | `make clock-targets` |
-| Clock-tree power at full load, sign-off's power check | 7.886 mW | not measured | below 7.886 mW | `make clock-power` |
-| Standard-cell power at full load, workload check | 37.19 mW | not measured | below 37.19 mW | `make cell-power` |
-| Standard-cell area, sign-off's `cell_area_um2` | 14,982.1 um2 | 14,233.9 um2 (before the ECO) | at most 14,400 um2 | goal in `signoff/xdc.toml` |
-| Flow's worst setup and hold slack against sign-off's, each corner | hold 10.4 ps apart at FF, 6.7 ps at TT | 2.9 ps worst, on run 23's database with the input margin taken out (run 23b, 4c29c2a) | within 3 ps | `make flow-timing` |
-
-Every row of release 1.1 is open until a clean `make signoff` of the landed commit measures it;
-the misses of release 1.0's build stand in `signoff/pending`.
-
-Done so far:
-
-- The flow's final report read -1.8 ps of hold at FF on an ingress input where sign-off read
-  +8.6 ps. OpenSTA keeps the lower of two minimum input delays on a port that counts from a
-  reference pin and cannot unset it, so the tree stage's -20 ps input margin stayed in the SDC of
-  every later stage, the ECO's included. The input margin is gone (hold is repaired in one call,
-  below), so the SDC that the tree stage writes carries sign-off's budgets. With the margin taken
-  out of run 23's SDC, the flow's slack on run 23's database equals
-  sign-off's at SS and FF for hold (+30.7 and +8.6 ps) and SS setup (+7.7 ps), and lies 2.9 ps
-  from it for FF setup (another reference register), 0.4 ps for TT setup and 0 ps for TT hold.
-- The tree is designed by level (run 25): the clock mux, a buffer and the block gate beside the
-  `clk` pin, a scripted trunk of four levels to 61 taps with the engine gates at the tap level,
+- The clock tree is designed by level: the clock mux, a buffer and the block gate beside the `clk`
+  pin, a scripted trunk of four buffer levels to 61 taps with the engine gates at the tap level,
   buffer branches for the ingress gate and the ungated registers, and the tree builder only under
-  each tap and gate. Clock nets run on M5 to M7 and are estimated there. On run 23's placement the
-  mean insertion delay at SS is 481.4 ps at the tree stage (estimated), against 706.1 ps for run
-  23's tree with the same estimate; skew is 174.1 ps against 129.4 ps.
+  each tap and gate. Clock nets run on M5 to M7 and are estimated there (runs 25 and 28).
 - Hold is repaired once at the tree stage, with 15 ps to spare and the kit's hold delay cells
-  (`HB1xp67` to `HB4xp67`), which the platform bars with every `xp` cell. With the designed tree
-  one call at 10 ps gave 1,826 hold buffers at the tree stage (16 more at global route, 14,093.7
-  um2 of standard cells, setup +10.9 ps and hold +5.3 ps at FF at global route, no overflow, run
-  28). With 15 ps it gives 3,216, and at global route setup +10.1 ps, hold +6.6 ps at FF and
-  14,233.9 um2 with no overflow (run 29). The margin is derived
-  from run 23's drift of each class of endpoint from the tree stage to the routed result, so that
-  scan inputs and inputs, which the threshold swaps cannot mend, reach routing with almost no miss
-  (specification, Timing, Hold margin).
-- The ECO's extraction equals sign-off's on every net of run 23's database (run 24). It now
-  repairs every hold miss at a scan input or an input, hold misses past 10 ps, setup misses past
-  15 ps and port registers past 40 ps, with the delay cells. Routing only the nets that it changed
-  is not in the flow: run 24 routed them in groups in cut-down copies, but the merge found a short
-  and the largest group needed over 20 GB, so a non-empty list is still routed again in full.
-- A trial detailed route of run 29 (run 30, before the ECO): 0 violations in 22 min 32 s on 12
-  threads and 19.1 GB, against 2 h 41 min and 40.8 GB for run 23 on 8 threads. With extracted
-  parasitics the mean insertion delay is 470.0 ps at SS (346.2 TT, 276.3 FF), skew 188.6 ps,
-  clock-pin slew 44.6 ps at TT, port registers within 25.4 ps, 3,216 hold buffers and 14,233.9
-  um2; two endpoints at scan inputs or inputs miss hold by up to 5.0 ps, and the ECO now puts a
-  delay cell ahead of any endpoint that its repair leaves.
+  (`HB1xp67` to `HB4xp67`), a margin derived from the measured drift of each class of endpoint
+  (runs 27 to 29).
+- The tree stage's input margin of -20 ps stayed in every later SDC, since OpenSTA keeps the lower
+  of two minimum input delays on a port that counts from a reference pin. It is gone (run 23b).
+- The final stage times each corner in a session of its own with the constraints read after the
+  extraction, so its slack counts from the register nearest each corner's routed mean, as
+  sign-off's does (run 31).
+- The ECO repairs every hold miss at a scan input or an input, hold misses past 10 ps, setup
+  misses past 15 ps, slew and capacitance misses at SS and port registers past 40 ps. Its
+  detailed route keeps every wire that the change list does not touch (runs 32 and 33), and the
+  analysis runs again on each routed result.
+- The threshold swaps judge each round by timing brought up to date after their swaps (run 26).
+- The final report no longer runs the platform's IR analysis, which assumes a 140 um bump pattern.
+  IR is judged by sign-off's ir check and the own full-load map.
 - The hand-off SDC is written for each mode and corner, each counting from that corner's own
-  reference register, as sign-off's timing does.
-- The final report no longer runs the platform's IR analysis, which assumes a 140 um bump pattern
-  (9.66% on VDD in run 23). IR is judged by sign-off's ir check and the own full-load map.
-- The threshold swaps read -6,754 ps of setup after their swaps in run 23. That was OpenSTA's
-  incremental worst slack with a required time of zero at scan-enable pins, not a swap. The timer
-  is now brought up to date after each round, and on run 23's routed database the stage reads
-  +7.7 ps setup at SS and +8.6 ps hold at FF after the same 76 swaps, within 0.05 ps of a fresh
-  session (run 26).
+  reference register.
 
-Still open for release 1.1: no clean `make signoff` of this flow has run, so every target
-above is still to be measured and signed off; an ECO with a non-empty change list still costs a
-second full detailed route (22 min in run 30's trial); the skew of the designed tree at the tree stage
-is 174 ps at SS against 129 ps for run 23's tree with the same estimate, because the tree
-builder's local trees under the register-group gates differ by up to 105 ps. Known weakness: the
-block clock's stop limit of one cycle has no margin and is checked only in the idle run.
+Still open and known weaknesses:
+
+- The ECO's route keeps every wire that its change list does not touch, but it is no faster than a
+  full route: the router visits every tile in its first two iterations, and it can stop on a pin of
+  an untouched net (DRT-1231), which costs one more try. Run 33's two rounds took 69 min 50 s in
+  all, against 38 min 55 s for run 31's single full route from the guides.
+- The ECO and the threshold swaps time both corners in one session, so their port budgets count
+  from one register for both corners. In run 31 that put their hold at SS 3.2 ps above sign-off's.
+  The final stage's timing of each corner, which the flow-timing target judges, has no such offset.
+- The designed tree's skew is 188.6 ps at SS, against 142.5 ps in run 23, because the tree builder's
+  local trees under the register-group gates differ by up to 105 ps. Sign-off judges only the port
+  registers, which lie within 25.4 ps of the mean.
+- The block clock's stop limit of one cycle has no margin and is checked only in the idle run.
+
+## Release 1.0
+
+Release 1.0 is signed off and builds from commit 001f69d. Run 23 ran `make signoff` from a clean
+checkout of that commit with an empty build folder and gave SIGNOFF PASS, and `signoff run
+signoff/xdc.toml --release` on the same build passed as well. Its figures are in
+`runs/r23-release.rst`: setup +7.7 ps at SS, hold +8.6 ps at FF, 107,793 standard cells of 14,982.1
+um2, mean insertion delay 675.8 ps at SS, IR 1.81% and 37.19 mW at full load.
 
 **RTL freeze** is declared at commit b69be3b, the last change to `rtl/` (the dispatcher's backlog
 counts only valid slots, found by the power run of run 8). Any later RTL change needs a reason from
