@@ -69,8 +69,8 @@ Stages
      - 38 min 8 s
    * - ``signoff run --release``
      - 3955633
-     - @RELEND@
-     - @RELTIME@
+     - 09:20:17
+     - 48 min 16 s (beside the hand-off and a CI rehearsal)
 
 Taken together the stages of the final build took 3 h 30 min 35 s (1 h 25 min 32 s to the first detailed route, 1 h 16 min 45 s for the ECO and the swaps, 48 min 18 s to the end of sign-off) of wall time. The first ECO route and
 the final stage and sign-off of 93007ad (29 min and 27 min) are not counted, since the later
@@ -139,7 +139,17 @@ workload power, idle SRAM enables (none), the IR map (1.16% VDD, 1.14% VSS) and 
    SS hold  flow     10.6 ps, sign-off     10.6 ps, apart  0.0 ps
    FLOW TIMING PASS
 
-@RELEASE@
+The release run on the same build, with the runs/signoff.csv that the record run had just
+written:
+
+.. code-block:: text
+
+   PASS  clocks       10 of 10 items passed, 993 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS xdc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``make handoff``, beside it and from the record run's parasitics, wrote every view without an
+error.
 
 Figures
 =======
