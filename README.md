@@ -24,25 +24,25 @@ time before the first stage whose inputs the new commit changes, so that every s
 commit whose inputs for it equal the release commit's (`runs/r33-release.rst`). Each figure below is
 from run 33.
 
-| Target (specification) | Limit | Measured | Met |
-|---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | setup +13.0 / +139.5 / +208.2 ps at SS / TT / FF in func, +4,438 / +4,595 / +4,683 ps in shift; hold +10.9 / +13.1 / +8.1 ps in func and +10.6 / +12.9 / +8.1 ps in shift at SS / TT / FF | yes |
-| Clock tree | clock-pin slew at most 60 ps at TT (ASAP7) | 44.6 ps at TT (50.0 SS, 42.9 FF); mean insertion delay 470.0 / 346.2 / 276.3 ps, skew 188.6 / 146.1 / 122.3 ps at SS / TT / FF | yes |
-| Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by sign-off (sdc, constrained); every port register within 50 ps of the mean arrival, worst 24.0 / 23.9 / 25.4 ps at SS / TT / FF | yes |
-| Starting utilization | 52% | 51.9% of the 48,187 um2 core L at the floorplan (layout check); routed standard cells 14,235.5 um2, macros 11,387 um2 | yes |
-| SLVT share | at most 32% of cells | 0.09% of standard cells | yes |
-| Flops behind clock gates | at least 92% | 99.97% | yes |
-| Idle and quarter-load power | 15% and 40% of full load | 0.6% and 27.6% of full load, standard cells with the routed netlist's activity and extracted parasitics at TT (idle 0.20 mW, quarter 9.86 mW, full 35.74 mW) | yes |
-| SRAM enables in the idle run | none | none in the idle window of the routed netlist | yes |
-| Static IR drop at full load | 2.4% (3% at 1.25 times the power) | sign-off's ir check 1.81% VDD, 1.68% VSS at 102.2 mW (estimate); own full-load map 1.16% VDD, 1.14% VSS | yes |
-| Fragment in to line out | 32 cycles | 30 cycles (`FIGURE latency_cycles`, RTL and gate-level bench in sign-off) | yes |
-| Throughput, 48-byte fragments | 49.77 Gb/s | 52.30 Gb/s (`FIGURE saturation_gbps`) | yes |
-| Outline | at most 61,300 um2 (lock goal) | 61,299.3 um2: an L of 276.534 x 221.670 um with a 137.214 x 87.750 um notch | yes |
-| Size | about 50,000 instances, ceiling 100,000 | sign-off's size check passes; 96,572 routed standard cells, of which 3,223 are hold buffers | yes |
+| Target (specification) | Limit | Measured | Met | Run, commit |
+|---|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | setup +13.0 / +139.5 / +208.2 ps at SS / TT / FF in func, +4,438 / +4,595 / +4,683 ps in shift; hold +10.9 / +13.1 / +8.1 ps in func and +10.6 / +12.9 / +8.1 ps in shift at SS / TT / FF | yes | run 33, 3955633 |
+| Clock tree | clock-pin slew at most 60 ps at TT (ASAP7) | 44.6 ps at TT (50.0 SS, 42.9 FF); mean insertion delay 470.0 / 346.2 / 276.3 ps, skew 188.6 / 146.1 / 122.3 ps at SS / TT / FF | yes | run 33, 3955633 |
+| Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by sign-off (sdc, constrained); every port register within 50 ps of the mean arrival, worst 24.0 / 23.9 / 25.4 ps at SS / TT / FF | yes | run 33, 3955633 |
+| Starting utilization | 52% | 51.9% of the 48,187 um2 core L at the floorplan (layout check); routed standard cells 14,235.5 um2, macros 11,387 um2 | yes | run 33, 3955633 |
+| SLVT share | at most 32% of cells | 0.09% of standard cells | yes | run 33, 3955633 |
+| Flops behind clock gates | at least 92% | 99.97% | yes | run 33, 3955633 |
+| Idle and quarter-load power | 15% and 40% of full load | 0.6% and 27.6% of full load, standard cells with the routed netlist's activity and extracted parasitics at TT (idle 0.20 mW, quarter 9.86 mW, full 35.74 mW) | yes | run 33, 3955633 |
+| SRAM enables in the idle run | none | none in the idle window of the routed netlist | yes | run 33, 3955633 |
+| Static IR drop at full load | 2.4% (3% at 1.25 times the power) | sign-off's ir check 1.81% VDD, 1.68% VSS at 102.2 mW (estimate); own full-load map 1.16% VDD, 1.14% VSS | yes | run 33, 3955633 |
+| Fragment in to line out | 32 cycles | 30 cycles (`FIGURE latency_cycles`, RTL and gate-level bench in sign-off) | yes | run 33, 3955633 |
+| Throughput, 48-byte fragments | 49.77 Gb/s | 52.30 Gb/s (`FIGURE saturation_gbps`) | yes | run 33, 3955633 |
+| Outline | at most 61,300 um2 (lock goal) | 61,299.3 um2: an L of 276.534 x 221.670 um with a 137.214 x 87.750 um notch | yes | run 33, 3955633 |
+| Size | about 50,000 instances, ceiling 100,000 | sign-off's size check passes; 96,572 routed standard cells, of which 3,223 are hold buffers | yes | run 33, 3955633 |
 
 The release 1.1 targets, against release 1.0:
 
-| Figure | Release 1.0 (run 23, 001f69d) | Release 1.1 (run 33) | Target | Check |
+| Figure | Release 1.0 (run 23, 001f69d) | Release 1.1 (run 33, 3955633) | Target | Check |
 |---|---|---|---|---|
 | Hold buffers in the routed database | 13,324 (8,812 scan, 4,512 functional) | 3,223 (1,529 scan, 1,694 functional) | at most 5,000 | `make hold-buffers` |
 | Mean insertion delay at SS, register and SRAM clock pins | 675.8 ps | 470.0 ps | at most 550 ps | `make clock-targets` |
