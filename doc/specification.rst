@@ -1498,37 +1498,68 @@ the release record gives their figures.
 Metal-only changes
 ==================
 
-Release 1.2 makes no change in metal. This section gives the method for the first one, which is a
-later job on this release's base. Such a change is an ECO: the RTL and scripts of release 1.2 stay
-as they are, so that make rebuilds this database, and the change is a script on it, with the RTL
-change as a patch in ``eco/`` and a sign-off configuration of its own.
+A metal-only change is an ECO on a signed-off base: the base's RTL and scripts stay as they are, so
+that make rebuilds its database, and the change is a script on that database, with the RTL and test
+change as a patch in ``eco/`` and a sign-off configuration of its own. Release 1.3 (REVISION, section
+Registers) is the first such change, on release 1.2's base.
 
 Start
 -----
 
-The change starts from release 1.2's signed-off final database. ``make handoff`` writes SHA-256
+The change starts from the base's signed-off final database. ``make handoff`` writes SHA-256
 checksums of the final netlist and of the database's DEF without its VERSION, DIVIDERCHAR and
-BUSBITCHARS lines, and the release record keeps them. The change's build rebuilds the base from
-the release commit with the same thread count and compares both checksums with the record before
-it does anything else. A mismatch stops it.
+BUSBITCHARS lines, and ``eco/CHANGE/base.sha256`` keeps the release's record. ``make change-base``
+rebuilds the base from the same commit's flow at the same thread count and compares both checksums
+with the record before it does anything else. A mismatch stops it.
 
 Patch
 -----
 
-A patch in ``eco/`` holds the RTL change and any test change, which make applies to a copy, and
-the list of the metal edits. Each edit names a spare instance, one of its pins, and an existing net or a new net. The
-patch creates no instance. A new net is needed at least at the output of every spare used, which
-is open in the base. The spares are chosen from ``make handoff``'s list, nearest first, and each
-use must meet the slack rule of Spare cells at SS.
+``eco/CHANGE/`` holds the RTL patch, the test patch (reference model, cases and testbench) and the
+list of the metal edits. make applies the patches to a copy of the sources under
+``build/change/src``, which has its own ``design.json`` with every path inside the copy, so that
+sign-off's bench, gate simulation, coverage and mutants judge the changed function. The copy is
+synthesized with the flow's own synthesis script, and equivalence compares the layout with that
+netlist. The spares are chosen from ``make handoff``'s list, nearest first, and each use must meet
+the slack rule of Spare cells at SS.
 
 Edits
 -----
 
-The change's script works on a copy of the start database. For each listed pin it checks that the
-instance is a spare, that the pin is still free (on its tie net, or open for an output) and that
-an existing net is there. It takes the pin off the tie net and connects it to the listed net,
-creating the net if the patch marks it as new. It creates, moves and resizes no instance. It then times the change with estimated
-parasitics before any routing, and stops where the slack rule fails.
+A metal change needs three kinds of edit. Each line of the list names the kind, an instance, one of
+its pins, the net that the pin leaves and the net that it joins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Kind
+     - Edit
+   * - ``spare``
+     - A spare's input leaves its group's tie net, or a spare's open output (``-``), and joins a
+       net. A net that the base lacks is created.
+   * - ``move``
+     - A functional cell's input leaves its net and joins a net that a spare of the same change
+       drives. This is how a spare's output reaches the logic, since a second driver on the old net
+       would be a short.
+   * - ``return``
+     - A spare's pin leaves a net of an earlier change and joins its group's tie net again, which a
+       later change needs to alter a REVISION bit again.
+
+The script (``scripts/eco_edits.py``) works on a copy of the start database and checks every edit
+before it changes anything: the instance's kind, that the pin is an input or a spare's open output,
+that it is on the net that the edit says it leaves, that the net it leaves keeps its driver and at
+least one load, and that every net ends with exactly one driver. It creates, moves and resizes no
+instance, and compares every instance's master, place and orientation before and after. Every net
+that gains or loses a pin counts once in the sign-off goal on rerouted nets, the cut tie nets
+included.
+
+Before any routing, the edited database is timed at SS with estimated parasitics, and so is the
+start database (``make change-estimate``). For each net that the edits touch, the estimate gives
+the cost of the change as the start's slack through the net minus the edited database's, and the
+projected slack as the base's sign-off slack through the net minus that cost. The change stops if
+a projected slack is below 40 ps, the margin that the rule above keeps for a tapped driver's other
+paths.
 
 Route
 -----
