@@ -47,6 +47,128 @@ source [file join [file dirname [info script]] stage_report.tcl]
 
 source [file join [file dirname [info script]] port_clock.tcl]
 
+# Clock nets split where their loads are spread too far
+# The tree stage sizes each clock driver against estimated wires. A net that drives a register
+# as well as buffers counts as a leaf in global routing and is routed on the signal layers, whose
+# resistance the estimate does not have. In run 37 two such nets of register-group trees, each
+# one BUFx12 driving eleven leaf buffers and a register across 57 um, gave the register 67.3 and
+# 60.8 ps of clock-pin slew at TT against sign-off's limit of 60 ps (74.3 and 65.1 ps at SS, the
+# buffers' inputs as much). Every clock net driven by a buffer, one of whose loads sees more than
+# 60 ps at SS here, is split in two: its loads are divided into two groups by location (two
+# means, from the two loads farthest apart), and a copy of the buffer, fed from the same net,
+# drives the second group. Each buffer moves to the centroid of its group. The new nets have no
+# extracted parasitics in this round, so the next round judges them once they are routed.
+set clock_split_limit 60.0
+set clock_split_moved {}
+proc load_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc group_centre {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    lassign $point iterm x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+proc place_at_centre {inst centre} {
+  lassign $centre x y
+  set box [$inst getBBox]
+  $inst setLocation [expr {round($x - [$box getDX] / 2.0)}] [expr {round($y - [$box getDY] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set slew 0.0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [expr {max($slew, [get_property [iterm_pin $iterm] slew_max])}]
+      lappend loads $iterm
+    }
+  }
+  if {$slew > $clock_split_limit && [llength $loads] > 1} {
+    lappend split_nets [list $net $slew $loads]
+  }
+}
+set split_count 0
+foreach entry $split_nets {
+  lassign $entry net slew loads
+  set buffer [[$net getFirstOutput] getInst]
+  set points {}
+  foreach iterm $loads {
+    lappend points [list $iterm {*}[load_centre $iterm]]
+  }
+  set farthest -1
+  foreach a $points {
+    foreach b $points {
+      set distance [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set centres [list [lrange $a 1 2] [lrange $b 1 2]]
+      }
+    }
+  }
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set groups {{} {}}
+    foreach point $points {
+      lassign $point iterm x y
+      set distances {}
+      foreach centre $centres {
+        lassign $centre cx cy
+        lappend distances [expr {abs($x - $cx) + abs($y - $cy)}]
+      }
+      set side [expr {[lindex $distances 1] < [lindex $distances 0] ? 1 : 0}]
+      lset groups $side [linsert [lindex $groups $side] end $point]
+    }
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+      break
+    }
+    set centres [list [group_centre [lindex $groups 0]] [group_centre [lindex $groups 1]]]
+  }
+  if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} {
+    utl::warn FLW 744 "ECO: clock net [$net getName] at [format %.1f $slew] ps could not be split."
+    continue
+  }
+  # The buffer keeps the group nearer to it
+  lassign [load_centre [$buffer findITerm A]] bx by
+  set near {}
+  foreach centre $centres {
+    lassign $centre cx cy
+    lappend near [expr {abs($bx - $cx) + abs($by - $cy)}]
+  }
+  set keep [expr {[lindex $near 1] < [lindex $near 0] ? 1 : 0}]
+  set move [expr {1 - $keep}]
+  incr split_count
+  set copy [odb::dbInst_create $block [$buffer getMaster] eco_clksplit_$split_count]
+  set copy_net [odb::dbNet_create $block eco_clksplit_net_$split_count]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach point [lindex $groups $move] {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  place_at_centre $buffer [lindex $centres $keep]
+  place_at_centre $copy [lindex $centres $move]
+  dict set clock_split_moved [$buffer getName] 1
+  utl::info FLW 745 [format "ECO: clock net %s at %.1f ps split, %d loads kept, %d loads on %s." \
+    [$net getName] $slew [llength [lindex $groups $keep]] [llength [lindex $groups $move]] [$copy getName]]
+}
+utl::info FLW 746 "ECO: $split_count clock nets split."
+sta::arrivals_invalid
+
 # Port registers against the mean arrival
 # The limit is 5% of the period at every corner, and sign-off judges it. Routing took the
 # worst register to 42.6 ps in run 19, 45.4 ps in run 21 and 42.5 ps in run 23, about 13 ps
@@ -129,17 +251,18 @@ if {$setup_wns < -15.0 || $hold_wns < -10.0 || $unswappable > 0 || $drv > 0} {
   utl::info FLW 758 "ECO: $delays delay cells ahead of endpoints that repair left."
 }
 
-# Legalize only the new and resized cells
+# Legalize only the new, resized and moved cells
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] \
+      || [dict exists $clock_split_moved $name]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-utl::info FLW 756 "ECO: [llength $changed] new or resized cells."
+utl::info FLW 756 "ECO: [llength $changed] new, resized or moved cells."
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

@@ -144,7 +144,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/grt.odb $(FLOW_KEYS)/route.key
 # change list does not touch. When it stops on a pin without an access point (DRT-1231), the
 # pin's net loses its wire too and the route runs again, and the fourth try routes every signal
 # net from the guides. The rerouted nets can push an untouched neighbour past a limit, so the
-# analysis runs again on each routed result, for up to three routed rounds. An empty change
+# analysis runs again on each routed result, for up to four routed rounds. An empty change
 # list leaves the database as it is.
 ORFS_ECO = $(ORFS) FLOW_VARIANT=eco
 ECO_RESULTS = $(FLOW_DIR)/results/asap7/xdc/eco
@@ -162,13 +162,13 @@ $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/route.odb $(FLOW_KEYS)/eco_route.key
 	mkdir -p $(ECO_RESULTS)
 	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	input=$(abspath $<); \
-	for round in 1 2 3 4; do \
+	for round in 1 2 3 4 5; do \
 	  rm -f $(FLOW_DIR)/eco/changes.tcl $(FLOW_DIR)/eco/no_access.txt; \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_1_eco_round$$round \
 	    ECO_INPUT=$$input ECO_DIR=$(abspath $(FLOW_DIR))/eco || exit 1; \
 	  test -s $(FLOW_DIR)/eco/changes.tcl || exit 1; \
 	  grep -q '^eco_' $(FLOW_DIR)/eco/changes.tcl || break; \
-	  test $$round -lt 4 || { echo "eco_route: changes still listed after three rounds"; exit 1; }; \
+	  test $$round -lt 5 || { echo "eco_route: changes still listed after four rounds"; exit 1; }; \
 	  for attempt in 1 2 3 4; do \
 	    $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_1_eco_apply \
 	      ECO_INPUT=$$input ECO_DIR=$(abspath $(FLOW_DIR))/eco \
