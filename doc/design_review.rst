@@ -468,8 +468,17 @@ last column names the check that now covers it.
        untouched net by its old wire, had read as 297 ps.
      - Major
      - Slew and capacitance misses at SS trigger the ECO's repair, and the analysis runs again on
-       each routed result, for up to three routed rounds.
+       each routed result, for up to four routed rounds.
      - sign-off's electrical check (fails on run 33's first round); run 33
+   * - I16
+     - A net of a local tree that drives a register as well as leaf buffers is routed on the
+       signal layers, while the tree stage estimates it on the clock layers. In run 37 two such
+       nets, one ``BUFx12`` each for eleven leaf buffers and a register across 57 um, gave the
+       register 67.3 and 60.8 ps of clock-pin slew at TT against 60 ps.
+     - Major
+     - The ECO splits every buffer-driven clock net where a load sees more than 60 ps at SS with
+       extracted parasitics, and drives half of its loads, by location, from a copy of the buffer.
+     - sign-off's clocks check: fails on run 37 (67.3 ps), passes on run 38 (46.8 ps at TT)
 
 Release 1.1 review
 ==================

@@ -199,6 +199,19 @@ the limit of 60 ps. Every leaf buffer more than 10 um from the centroid of its l
 moved onto it. Every clock driver whose loads see more than 50 ps at SS then gets the next larger
 cell of its kind.
 
+A net of a local tree that drives a register as well as leaf buffers counts as a net into the
+sinks, so it is routed on the signal layers, while the tree stage estimated it as a net between
+clock cells. In run 37 two such nets, each one ``BUFx12`` driving eleven leaf buffers and a register
+across 57 um, gave the register 67.3 and 60.8 ps of clock-pin slew at TT against the limit of 60 ps
+(74.3 and 65.1 ps at SS). The ECO on the routed database therefore splits every clock net driven by
+a buffer where a load sees more than 60 ps at SS with extracted parasitics. The loads are divided
+into two groups by location (two means, seeded with the two loads farthest apart). The buffer keeps
+the group nearer to it, a copy of the buffer fed from the same net drives the other, and each
+buffer moves to the centroid of its group. The new nets are judged in the next round, once
+routed. In run 38 the first round split three nets, and the worst slew at their loads fell from
+67.3, 60.8 and 74.4 ps at TT to 28.3, 20.9 and 20.1 ps. The worst clock-pin slew of the block
+became 46.8 ps at TT.
+
 Port registers and hold
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -252,7 +265,7 @@ A rerouted net can still change an untouched neighbour through its coupling. In 
 round's reroute of the ``in_data`` nets beside ``in_data[58]`` added 2.6 fF to that net, and its
 input buffer saw 331 ps of slew at SS where the ECO had read 297 ps. The analysis therefore runs
 again on each routed result, and slew or capacitance misses at SS start a repair of their own.
-The flow allows three routed rounds and stops with an error if a fourth analysis still finds
+The flow allows four routed rounds and stops with an error if a fifth analysis still finds
 something to change.
 
 The router still visits every tile in its first two iterations however few nets are open, so a route
