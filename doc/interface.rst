@@ -471,5 +471,5 @@ response. Only PORT_BASE can be written.
 The counters wrap at 2^32. Registers 0x0000 to 0x0007 are exact. Registers 0x0008 to 0x000B are
 statistics, which the reference model does not predict. OFIFO_ACCESSES can stay at 0 when all lines
 pass straight to the egress register. REVISION is added by the release 1.3 metal change. A part
-that lacks that change, such as release 1.2, counts a read of 0x000C as a configuration error and
-sends no response.
+that lacks that change, such as release 1.2 or the reset-mend layout of run 38, counts a read of
+0x000C as a configuration error and sends no response.

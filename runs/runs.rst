@@ -481,3 +481,17 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
        engine 2 leaf net), every own check passed; in_data pins moved onto their tracks after
        DRT-0206 stopped two routes; ECO in two routed rounds (r37-reset-layout.rst,
        r37-final.png, r37-spares.png)
+   * - 38
+     - b3031d3 for the ECO and later stages, run 37's build up to detailed route (clean clone,
+       8 threads); sign-off at 8e6f49c
+     - ``make final``, ``make signoff SIGNOFF_ARGS=--record``, ``signoff run --release`` and
+       ``make handoff``: the ECO splits clock nets whose loads see more than 60 ps at SS
+     - +7.6
+     - 0.0
+     - +17.5 (SS), +8.1 (FF)
+     - 0
+     - 0
+     - 14,181 + 245 spare
+     - SIGNOFF PASS with every own check, release run SIGNOFF PASS (record 23 of 23), hand-off
+       written; three clock nets split, clock-pin slew 46.8 ps at TT; ECO in two routed rounds,
+       1 h 15 min to the GDS (r38-clock-split.rst)

@@ -6,66 +6,76 @@ decrypts the payload with AES-128 counter-mode keystream from six iterative engi
 plaintext into 256-bit lines for the packet buffer. It is one flat level, `xdc`, in ASAP7 at
 1.0 GHz, with nine SRAMs.
 
-<img src="runs/r35-final.png" alt="Run 35, final layout" width="420"> <img src="runs/r35-spares.png" alt="Run 35, spare groups" width="420">
+<img src="runs/r37-final.png" alt="Runs 37 and 38, final layout" width="420"> <img src="runs/r37-spares.png" alt="Runs 37 and 38, spare groups" width="420">
 
-The left picture is the final layout of run 35, the release 1.2 run: engines in orange, front end
-in blue, dispatcher in light blue, payload queue, collector and aligner in green, coalescer in
+The left picture is the final layout of runs 37 and 38, the signed-off layout (byte for byte the
+same picture for both runs): engines in orange, front end in blue, dispatcher in light blue, payload queue, collector and aligner in green, coalescer in
 purple, output FIFO in red, SRAMs dark grey, and the notch for the FEC decoder in black. Clock,
 scan, repair, fill and spare cells are light grey. The right picture shows the 110 spare groups
 (blue on the grid, green in the channels between SRAMs) over the rows, shaded by the distance to the
 nearest group, with the 25 um reach in red (`make spare-picture`).
 
-## Reset mend (run 37): not signed off
+## Reset mend (runs 37 and 38): signed off
 
-Release 1.2 stays the signed-off release. Its RTL has one defect: after a reset every port came out
-of the init sequencer disabled with its unfinished bit clear, so a port that software enabled after
-a reset delivered the rest of an SDU whose head the reset had lost as a good SDU. The mend is in
-the tree: the init sequencer now writes each context word as 0x800, a disabled port with the
-unfinished bit (context bit 11) set, so the enabling write leaves the port discarding up to and
-including its first fragment with `in_lf` (specification, section Reset). Each port then drops its
-traffic after a reset up to the end of the first SDU that its ONU finishes. The reference model,
-the cases, the testbench and the message model follow the mend, and the reset run holds the
-failing sequence as a directed test, which fails on the RTL of release 1.2.
+The signed-off layout is run 38's, at commit 8e6f49c; release 1.2 below is the one before it. Release
+1.2's RTL had one defect: after a reset every port came out of the init sequencer disabled with its
+unfinished bit clear, so a port that software enabled after a reset delivered the rest of an SDU
+whose head the reset had lost as a good SDU. The init sequencer now writes each context word as
+0x800, a disabled port with the unfinished bit (context bit 11) set, so the enabling write leaves
+the port discarding up to and including its first fragment with `in_lf` (specification, section
+Reset). Each port then drops its traffic after a reset up to the end of the first SDU that its ONU
+finishes. The reference model, the cases, the testbench and the message model follow the mend, and
+the reset run holds the failing sequence as a directed test, which fails on the RTL of release 1.2.
+The RTL is at 99ad6ea.
 
-<img src="runs/r37-final.png" alt="Run 37, final layout" width="420">
+The mend took a new layout, because the scripts of a metal-only change on the release 1.2 base are
+not written. Run 37 laid it out from a clean clone with an empty build folder, with the flow of
+release 1.2 and one floorplan fix: every pin now sits on its routing track, 12 nm from where it
+was, since the first two detailed routes stopped with open `in_data` nets (DRT-0206). Its sign-off
+missed one item, clock-pin slew at TT: 67.3 ps against 60 ps at two registers of the engines, each
+on a clock net where one `BUFx12` drives eleven leaf buffers and the register across 57 um on the
+signal layers. Run 38 added one step to the ECO on the routed database: a clock net driven by a
+buffer whose loads see more than 60 ps at SS is split in two by location, and a copy of the buffer
+drives the second half (specification, section Clock wires). It ran the flow again from run 37's
+routed database, since no earlier stage's input changed: three nets were split, and the worst
+clock-pin slew fell to 46.8 ps at TT. `make signoff SIGNOFF_ARGS=--record THREADS=8` at 8e6f49c
+gave **SIGNOFF PASS** with every own check passing, `signoff run signoff/xdc.toml --release` on the
+same build gave **SIGNOFF PASS** (record 23 of 23), with `signoff/pending` empty, and `make
+handoff` passed. `runs/r37-reset-layout.rst` and `runs/r38-clock-split.rst` have the runs; run 38's
+layout picture is byte for byte run 37's.
 
-The mend needs a new layout, because the scripts of a metal-only change on the release 1.2 base are
-not written. Run 37 laid it out from a clean clone with the flow of release 1.2 and one floorplan
-fix: every pin now sits on its routing track, 12 nm from where it was, because the first two
-detailed routes stopped with open `in_data` nets (DRT-0206). `make signoff SIGNOFF_ARGS=--record
-THREADS=8` at efa24a9 then gave **SIGNOFF FAIL** on one check, `clocks`, with every other sign-off
-check and every own check passing, and `signoff run --release` failed on the same check. Two clock
-pins of engine 2 see 67.3 ps of slew at TT against the limit of 60 ps, at the far end of one leaf net
-of the tree builder (one `BUFx12`, 12 flops, 110 um of wire). The miss stands in `signoff/pending`,
-and `make handoff` was not run. `runs/r37-reset-layout.rst` has the diagnosis and the figures.
-
-| Figure | Release 1.2 (run 35, a9aabac) | Reset mend (run 37, efa24a9) | Target |
+| Figure | Release 1.2 (run 35, a9aabac) | Reset mend (run 38, 8e6f49c) | Target |
 |---|---|---|---|
-| Setup slack, func, SS / TT / FF | +4.9 / +144.2 / +212.9 ps | +7.6 / +147.2 / +213.3 ps | no negative slack |
-| Hold slack, func, SS / TT / FF | +12.5 / +13.1 / +8.2 ps | +17.8 / +18.4 / +8.2 ps | no negative slack |
-| Clock-pin slew at TT | 53.1 ps | **67.3 ps at 2 pins** | at most 60 ps |
-| Mean insertion and skew at SS | 472.2 ps, 182.2 ps | 471.8 ps, 198.9 ps | insertion at most 550 ps |
-| Worst port register from the mean at SS | 23.1 ps | 25.4 ps | at most 40 ps |
+| Setup slack, func, SS / TT / FF | +4.9 / +144.2 / +212.9 ps | +7.6 / +147.3 / +213.8 ps | no negative slack |
+| Setup slack, shift, SS / TT / FF | +4,450 / +4,603 / +4,689 ps | +4,456 / +4,607 / +4,693 ps | no negative slack |
+| Hold slack, func, SS / TT / FF | +12.5 / +13.1 / +8.2 ps | +17.9 / +18.4 / +8.1 ps | no negative slack |
+| Hold slack, shift, SS / TT / FF | +12.2 / +12.9 / +8.2 ps | +17.5 / +18.3 / +8.1 ps | no negative slack |
+| Clock-pin slew at TT | 53.1 ps | 46.8 ps | at most 60 ps |
+| Mean insertion and skew at SS | 472.2 ps, 182.2 ps | 471.8 ps, 198.8 ps | insertion at most 550 ps |
+| Worst port register from the mean at SS | 23.1 ps | 25.3 ps | at most 40 ps |
 | Hold buffers (scan, functional) | 3,291 (1,570, 1,721) | 3,743 (1,614, 2,129) | at most 5,000 |
-| Functional cell area; sign-off `cell_area_um2` | 14,241.2; 14,486.6 um2 | 14,180.4; 14,425.7 um2 | at most 14,400; 14,690 um2 |
+| Functional cell area; sign-off `cell_area_um2` | 14,241.2; 14,486.6 um2 | 14,181.3; 14,426.6 um2 | at most 14,400; 14,690 um2 |
 | Spares: share, worst reach, pins with access | 1.69%, 20.25 um, 8,030 of 8,030 | 1.70%, 20.17 um, 8,030 of 8,030 | 1 to 2%, at most 25 um, every one |
-| Clock-tree power; standard-cell power at full load | 7.157 mW; 35.77 mW | 7.563 mW; 35.71 mW | below 7.886; 37.19 mW |
+| Clock-tree power; standard-cell power at full load | 7.157 mW; 35.77 mW | 7.567 mW; 35.72 mW | below 7.886; 37.19 mW |
 | Idle and quarter-load ratios | 0.6%, 27.6% | 0.5%, 28.2% | 15%, 40% |
-| IR map at full load (VDD, VSS) | 1.16%, 1.08% | 1.12%, 1.22% | 2.4% |
+| Static IR: sign-off's ir check; own full-load map (VDD, VSS) | 1.81%; 1.16%, 1.08% | 1.74%; 1.12%, 1.22% | 2.4% |
 | SLVT share; gated flops | 0.14%; 99.97% | 0.44%; 99.97% | at most 32%; at least 92% |
 | Flow against sign-off WNS | 0.0 ps | 0.0 ps | within 3 ps |
 | Outline | 61,299.3 um2 | 60,860.6 um2 (275.562 x 220.860 um, notch 136.728 x 87.480 um) | at most 61,300 um2 |
 | Saturation; latency | 52.30 Gb/s; 30 cycles | 52.32 Gb/s; 30 cycles | 49.77 Gb/s; 32 cycles |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (clocks) | SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
-The power and IR figures are estimates, as for release 1.2: the SRAMs have no power model and
-typical-only timing views. The outline is smaller because synthesis gave fewer cells (92,017
-against 93,135) and the floorplan keeps 52% utilization.
+The power, IR and slack figures are estimates where the SRAMs enter, as for release 1.2: the SRAMs
+have no power model and typical-only timing views. The outline is smaller because synthesis gave
+fewer cells (92,017 against 93,135) and the floorplan keeps 52% utilization. The targets of
+release 1.2's table below that this table leaves out (starting utilization, SRAM enables in the
+idle run, size) pass in run 38's own checks and sign-off. `make handoff` wrote the base
+checksums 52fd5537... (netlist) and 2ffd4e78... (DEF) into `xdc_checksums.txt`.
 
 Open, in this order:
 
-- The clock-pin slew miss above: split the leaf or bound the local trees' cluster size, then route,
-  ECO and sign off again, then `make handoff`.
+- No repeat of the flow from 8e6f49c with an empty build folder has been run. Run 38's stages up to
+  detailed route are run 37's, built from inputs equal to those of the landed commit.
 - The release 1.3 REVISION change in metal is set aside. Its patch, edit list, checksum record and
   make targets stay in `eco/revision/` and `signoff/xdc_change.toml`, outside the build and CI, and
   run in a checkout of commit 90e99ef, which rebuilds the release 1.2 base (run 36 rebuilt it to the
