@@ -76,6 +76,11 @@ Open, in this order:
 
 - No repeat of the flow from 8e6f49c with an empty build folder has been run. Run 38's stages up to
   detailed route are run 37's, built from inputs equal to those of the landed commit.
+- The ECO's clock-net split looks only at nets driven by a buffer: a clock gate or an inverter that
+  drives too long a net is left to the tree stage's upsizing and to sign-off. In the round that
+  splits, the new nets have no extracted parasitics, so that round's repair does not see their
+  effect; the next round, on the routed result, does (run 38's second round found nothing to
+  split).
 - The release 1.3 REVISION change in metal is set aside. Its patch, edit list, checksum record and
   make targets stay in `eco/revision/` and `signoff/xdc_change.toml`, outside the build and CI, and
   run in a checkout of commit 90e99ef, which rebuilds the release 1.2 base (run 36 rebuilt it to the
