@@ -85,9 +85,10 @@ see the flow-timing check below)::
    60.8     10.9 / 20.9   clknet_1_0__leaf__087159_, eco_clksplit_net_1
    74.4     16.1 / 20.1   clknet_1_0__leaf__087173_, eco_clksplit_net_2
 
-The layout picture (``scripts/layout_picture.py``) and the spare picture (``make spare-picture``)
-of run 38's final database are byte for byte those of run 37 at their scale, so
-``runs/r37-final.png`` and ``runs/r37-spares.png`` stand for both runs.
+The layout picture ``runs/r38-final.png`` (``scripts/layout_picture.py``) and the spare picture
+``runs/r38-spares.png`` (``scripts/spare_picture.py``, as ``make spare-picture`` runs it) are drawn
+from run 38's final database. At their scale they are byte for byte run 37's: the split's six
+buffers are not visible at 0.5 um a pixel.
 
 Sign-off
 ========

@@ -494,4 +494,4 @@ corner (hold also at the fast corner), area is standard-cell area in um2.
      - 14,181 + 245 spare
      - SIGNOFF PASS with every own check, release run SIGNOFF PASS (record 23 of 23), hand-off
        written; three clock nets split, clock-pin slew 46.8 ps at TT; ECO in two routed rounds,
-       1 h 15 min to the GDS (r38-clock-split.rst)
+       1 h 15 min to the GDS (r38-clock-split.rst, r38-final.png, r38-spares.png)

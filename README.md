@@ -6,10 +6,9 @@ decrypts the payload with AES-128 counter-mode keystream from six iterative engi
 plaintext into 256-bit lines for the packet buffer. It is one flat level, `xdc`, in ASAP7 at
 1.0 GHz, with nine SRAMs.
 
-<img src="runs/r37-final.png" alt="Runs 37 and 38, final layout" width="420"> <img src="runs/r37-spares.png" alt="Runs 37 and 38, spare groups" width="420">
+<img src="runs/r38-final.png" alt="Run 38, final layout" width="420"> <img src="runs/r38-spares.png" alt="Run 38, spare groups" width="420">
 
-The left picture is the final layout of runs 37 and 38, the signed-off layout (byte for byte the
-same picture for both runs): engines in orange, front end in blue, dispatcher in light blue, payload queue, collector and aligner in green, coalescer in
+The left picture is the final layout of run 38, the signed-off layout: engines in orange, front end in blue, dispatcher in light blue, payload queue, collector and aligner in green, coalescer in
 purple, output FIFO in red, SRAMs dark grey, and the notch for the FEC decoder in black. Clock,
 scan, repair, fill and spare cells are light grey. The right picture shows the 110 spare groups
 (blue on the grid, green in the channels between SRAMs) over the rows, shaded by the distance to the
@@ -41,8 +40,7 @@ routed database, since no earlier stage's input changed: three nets were split, 
 clock-pin slew fell to 46.8 ps at TT. `make signoff SIGNOFF_ARGS=--record THREADS=8` at 8e6f49c
 gave **SIGNOFF PASS** with every own check passing, `signoff run signoff/xdc.toml --release` on the
 same build gave **SIGNOFF PASS** (record 23 of 23), with `signoff/pending` empty, and `make
-handoff` passed. `runs/r37-reset-layout.rst` and `runs/r38-clock-split.rst` have the runs; run 38's
-layout picture is byte for byte run 37's.
+handoff` passed. `runs/r37-reset-layout.rst` and `runs/r38-clock-split.rst` have the runs.
 
 | Figure | Release 1.2 (run 35, a9aabac) | Reset mend (run 38, 8e6f49c) | Target |
 |---|---|---|---|
@@ -65,12 +63,32 @@ layout picture is byte for byte run 37's.
 | Saturation; latency | 52.30 Gb/s; 30 cycles | 52.32 Gb/s; 30 cycles | 49.77 Gb/s; 32 cycles |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
+Every target of the specification, with run 38's figures (sign-off at 8e6f49c on the layout that
+b3031d3's flow built; the checks that give them are those of release 1.2's table below):
+
+| Target (specification) | Limit | Measured | Met | Run, commit |
+|---|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 1.0 GHz, 30 ps setup, 8 ps hold uncertainty | setup +7.6 / +147.3 / +213.8 ps at SS / TT / FF in func, +4,456 / +4,607 / +4,693 ps in shift; hold +17.9 / +18.4 / +8.1 ps in func and +17.5 / +18.3 / +8.1 ps in shift | yes | run 38, 8e6f49c |
+| Clock tree | clock-pin slew at most 60 ps at TT (ASAP7) | 46.8 ps at TT (56.4 SS, 43.5 FF); mean insertion delay 471.8 / 348.2 / 278.4 ps, skew 198.8 / 155.0 / 130.1 ps at SS / TT / FF | yes | run 38, 8e6f49c |
+| Port budgets | in 400, in_ready 450, out 500, out_ready 550 ps | constraints accepted by sign-off (sdc, constrained); every port register within 50 ps of the mean arrival, worst 25.3 / 24.5 / 25.5 ps at SS / TT / FF | yes | run 38, 8e6f49c |
+| Starting utilization | 52% | 52.0% of the 47,832 um2 core L at the floorplan (layout check); routed functional cells 14,181.3 um2, spares 245.4 um2 | yes | run 38, 8e6f49c |
+| SLVT share | at most 32% of cells | 0.44% of functional standard cells, no spare | yes | run 38, 8e6f49c |
+| Flops behind clock gates | at least 92% | 99.97% of the 14,418 functional flops | yes | run 38, 8e6f49c |
+| Idle and quarter-load power | 15% and 40% of full load | 0.5% and 28.2% of full load (idle 0.20 mW, quarter 10.08 mW, full 35.72 mW, spare leakage included) | yes | run 38, 8e6f49c |
+| SRAM enables in the idle run | none | none in the idle window of the routed netlist | yes | run 38, 8e6f49c |
+| Static IR drop at full load | 2.4% (3% at 1.25 times the power) | sign-off's ir check 1.74% VDD, 1.68% VSS at 102.05 mW (estimate); own full-load map 1.12% VDD, 1.22% VSS | yes | run 38, 8e6f49c |
+| Fragment in to line out | 32 cycles | 30 cycles (RTL and gate-level bench in sign-off) | yes | run 38, 8e6f49c |
+| Throughput, 48-byte fragments | 49.77 Gb/s | 52.32 Gb/s | yes | run 38, 8e6f49c |
+| Outline | at most 61,300 um2 (lock goal) | 60,860.6 um2: an L of 275.562 x 220.860 um with a 136.728 x 87.480 um notch | yes | run 38, 8e6f49c |
+| Size | about 50,000 instances, ceiling 100,000 | sign-off's size check passes (92,017 synthesized cells); 96,630 routed functional standard cells, of which 3,743 are hold buffers, and 2,530 spare cells | yes | run 38, 8e6f49c |
+| Spare cells (release 1.2) | 1 to 2% of standard-cell area, every functional cell within 25 um of a group, every spare pin accessible and tied | 1.70%, 20.17 um, 8,030 of 8,030 pins | yes | run 38, 8e6f49c |
+| Reset (specification, Reset) | a port enabled after a reset drops the rest of an SDU cut by the reset | reset run's directed sequence: 40 bytes dropped, DROP_DISCARD 1, port idle at counter 112; fails on release 1.2's RTL | yes | bench in run 38's sign-off, 8e6f49c |
+
 The power, IR and slack figures are estimates where the SRAMs enter, as for release 1.2: the SRAMs
 have no power model and typical-only timing views. The outline is smaller because synthesis gave
-fewer cells (92,017 against 93,135) and the floorplan keeps 52% utilization. The targets of
-release 1.2's table below that this table leaves out (starting utilization, SRAM enables in the
-idle run, size) pass in run 38's own checks and sign-off. `make handoff` wrote the base
-checksums 52fd5537... (netlist) and 2ffd4e78... (DEF) into `xdc_checksums.txt`.
+fewer cells (92,017 against 93,135) and the floorplan keeps 52% utilization. `make handoff` wrote
+the base checksums 52fd5537... (netlist) and 2ffd4e78... (DEF) into `xdc_checksums.txt`. Nothing
+stands in `signoff/pending`.
 
 Open, in this order:
 
